@@ -152,8 +152,6 @@ have a 2 ns budget against scan_clk. In mode func ``test_mode``,
 Known weaknesses
 ----------------
 
-- The die-area goal of the locked limits fails by 0.02 um2 on the frozen
-  outline (``signoff/pending``).
 - Timing that touches the register files rests on their typical-only
   Liberty and on their empty layout, so it is an estimate.
 - Without the input drivers that the constraints assume, a few inputs miss

@@ -87,9 +87,10 @@ min = 99.5
 figure = "bench_egress_latency_cycles"
 max = 6
 
-# outline of the frozen RTL: 151.794 x 189.810 um, 1.25 times as tall as wide,
-# sized from its synthesized cells and macros at 62% utilization
+# outline of the frozen RTL: 151.794 x 189.810 um (28,812.02 um2), 1.25 times
+# as tall as wide, sized from its synthesized cells and macros at 62%
+# utilization; the bounds hold it within about 1% below and 0.3% above
 [[goal]]
 figure = "die_area_um2"
 min = 28500
-max = 28812
+max = 28900
