@@ -204,3 +204,9 @@ Known weaknesses
 
 The bench does not exercise mode shift (the scan shift simulation does) or a
 conflicting tap-map row at the decoder, which no port can create.
+
+Timing that touches the register files rests on their typical-only Liberty,
+which the constraints derate twice as much as the cells, and on their empty
+layout, so it is an estimate. Without the input drivers that the constraints
+assume, one configuration input misses hold at FF (the integration notes give
+the figure).

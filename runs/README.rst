@@ -142,3 +142,14 @@ the standard-cell area.
      - 0
      - 11,122
      - ``008-signoff-runs-i-k.rst``
+   * - L
+     - 3dd5a44
+     - the restated die-area limit, whole ``make signoff`` from a clean
+       clone and the release run, both SIGNOFF PASS
+     - +16.8
+     - 0
+     - +13.5
+     - 68 over adjusted capacity
+     - 0
+     - 11,122
+     - ``009-release-1.0.rst``
