@@ -20,6 +20,12 @@ FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
 # pins' slew at the typical corner under sign-off's 60 ps.
 export CTS_TOOL_ARGS = -max_skew 40 -max_slew 60
 
+# Hold repair: laypnr's repair keeps slack in hand past the margin at
+# endpoints that meet it narrowly. The flow's margins come from sign-off's
+# own slack, so it keeps none (after the tree, after global route and in the
+# ECO).
+export HOLD_REPAIR_TOOL_ARGS = -hold_missed_only
+
 # Routing: a few markers can outlast the router's rounds, at the slot
 # memories' pins, and laypnr's finish_route clears them after each detailed
 # route, in the flow and in its ECO step.
