@@ -87,12 +87,20 @@ export MACRO_CLOCK_DRIVERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75
 export MACRO_CLOCK_SKEW = 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
-# Hold is repaired on estimated wires, and the margin covers most of what
-# routing and extraction take back, also at the register files' inputs,
-# which need 50 ps of hold at every corner.
-export HOLD_SLACK_MARGIN = 10
+# Hold margin of the three repairs (ps): after the tree, after global route
+# and in the ECO. The ECO's extraction read hold at most 5 ps above
+# sign-off's at the same endpoints, so the margin is 5 ps. The earlier steps
+# read up to 11 ps high, and the ECO repairs what they leave short. No
+# endpoint that meets the margin is padded (the layout notes give the
+# figures).
+export CTS_HOLD_MARGIN = 5
+export HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
 # Delay cells for the hold repair after the clock tree alone
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 
 # ECO
 # Extra egress output delay that the ECO's repair works to: the clock-path

@@ -192,7 +192,7 @@ report_clock_latency -digits 1
 # after this stage, so that later steps neither add nor resize them.
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing_helper -hold
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS) -verbose
 
 # Hold in mode shift
 # The flow times mode func, where the scan inputs are held still, so the
@@ -209,7 +209,7 @@ define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 read_sdc -mode shift $::env(SHIFT_SDC)
 set_mode func
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
