@@ -194,6 +194,38 @@ vt-report:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/vt_report.tcl RUN_LOG_NAME_STEM=vt_report \
 		VT_REPORT_ODB=$(or $(VT_REPORT_ODB),$(ECO_RESULTS)/6_final.odb)
 
+# Hold cells of the final layout by the endpoints they serve and the step
+# that added them
+HOLD_REPORT_DIR := $(BUILD)/hold_report
+.PHONY: hold-report hold-margin
+
+hold-report:
+	@mkdir -p $(HOLD_REPORT_DIR)
+	$(PYTHON) $(ROOT)/flow/scripts/hold_cells.py $(ECO_RESULTS)/6_final.def \
+		--step "after the clock tree=$(RESULTS)/4_cts.odb.def" --step "global route=$(RESULTS)/5_1_grt.odb.def" \
+		--step "ECO=$(ECO_RESULTS)/6_final.def" --out $(HOLD_REPORT_DIR)/hold_cells.rst \
+		--endpoints $(HOLD_REPORT_DIR)/hold_endpoints.tsv
+
+# Hold slack of each repair step, as the flow reads it, against sign-off's at
+# the same endpoints. SIGNOFF_TIMING is the timing folder of a sign-off run on
+# this layout.
+SIGNOFF_TIMING ?= $(BUILD)/signoff/sarawak_tam/timing
+HOLD_STEPS := 4_cts:$(RESULTS)/4_cts.odb:placement 5_1_grt:$(RESULTS)/5_1_grt.odb:global_routing \
+	eco:$(ECO_RESULTS)/6_final.odb:extraction
+
+hold-margin: hold-report
+	for step in $(HOLD_STEPS); do \
+		IFS=: read name odb parasitics <<< "$$step"; \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/endpoint_slack.tcl RUN_LOG_NAME_STEM=endpoint_slack_$$name \
+			ENDPOINT_ODB=$$odb ENDPOINT_PARASITICS=$$parasitics ENDPOINT_SLACK_MAX=60 \
+			ENDPOINT_DATA=$(HOLD_REPORT_DIR)/endpoints_$$name.tsv || exit 1; \
+	done
+	$(PYTHON) $(ROOT)/flow/scripts/hold_margin.py --signoff $(SIGNOFF_TIMING) \
+		--hold-cells $(HOLD_REPORT_DIR)/hold_endpoints.tsv --out $(HOLD_REPORT_DIR)/hold_margin.rst \
+		--stage "after the clock tree=$(HOLD_REPORT_DIR)/endpoints_4_cts.tsv" \
+		--stage "global route=$(HOLD_REPORT_DIR)/endpoints_5_1_grt.tsv" \
+		--stage "ECO=$(HOLD_REPORT_DIR)/endpoints_eco.tsv"
+
 clean:
 	rm -rf $(FLOW_DIR)
 
