@@ -215,6 +215,22 @@ SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
 scan-sim:
 	FLOW_HOME=$(FLOW_HOME) SIMULATOR="$(SIMULATOR)" CELL_MODELS="$(CELL_MODELS)" bash $(ROOT)/tests/scan/run.sh $(SCAN_NETLIST) $(RESULTS)/scan_chains.tsv
 
+# Scan hops of the final layout: the cells on each link, its clock leaves
+# and their hold loss in mode shift at the fast corner
+SCAN_HOPS_DEF ?= $(ECO_RESULTS)/6_final.def
+SCAN_HOPS_ODB ?= $(ECO_RESULTS)/6_final.odb
+SCAN_HOPS_SPEF ?= $(ECO_RESULTS)/6_final.spef
+SCAN_HOPS_DIR := $(BUILD)/scan_hops
+.PHONY: scan-hops
+
+scan-hops:
+	@mkdir -p $(SCAN_HOPS_DIR)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/scan_timing.tcl RUN_LOG_NAME_STEM=scan_timing \
+		SCAN_TIMING_MODE=shift SCAN_TIMING_CORNER=fast SCAN_TIMING_ODB=$(SCAN_HOPS_ODB) \
+		SCAN_TIMING_SPEF=$(SCAN_HOPS_SPEF) SCAN_TIMING_DATA=$(SCAN_HOPS_DIR)/timing_shift_fast.tsv
+	$(PYTHON) $(FLOW_SCRIPTS)/scan_hops.py $(SCAN_HOPS_DEF) --timing $(SCAN_HOPS_DIR)/timing_shift_fast.tsv \
+		--hops $(SCAN_HOPS_DIR)/hops.tsv | tee $(SCAN_HOPS_DIR)/summary.txt
+
 # Sign-off. CI runs the function checks, the flow through the ECO, the early
 # check of the placed design and the project's own checks; make signoff runs
 # the whole sign-off on the final layout after the same own checks.
