@@ -175,6 +175,9 @@ foreach branch $branches {
 }
 detailed_placement
 
+# Scan chains by clock leaf
+source [file dirname [info script]]/scan_order.tcl
+
 # Constraints again
 # The port budgets count from the tree's mean arrival, which exists only
 # now, and their reference pin is picked again once the macro branches are
