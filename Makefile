@@ -55,7 +55,7 @@ FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl post_floorplan.tc
 	macros.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl post_global_place.tcl scan_stitch.tcl \
 	report_place.tcl)
-CTS_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,clock_tree.tcl cts.tcl)
+CTS_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,clock_tree.tcl cts.tcl ingress_clock.tcl)
 ROUTE_SCRIPTS = $(TOOLS_DIR)/finish_route.tcl
 FINAL_SCRIPTS = $(FLOW_SCRIPTS)/final.tcl
 FLOW_SETTINGS = $(FLOW_HOME) $(FLOW_CORES) $(FLOW_TOOL_ARGS)

@@ -85,6 +85,15 @@ export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # was balanced for.
 export MACRO_CLOCK_DRIVERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export MACRO_CLOCK_SKEW = 45
+# The ingress registers hang on branches of the same kind, in groups along
+# the west edge. Their lead on the mean at SS (ps) is set so that the 2 ps
+# more that routing gives them still leaves them inside sign-off's port
+# window of 32 ps. RVT and LVT drivers of each size give steps of a few ps.
+export INGRESS_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export INGRESS_CLOCK_DRIVERS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L \
+                                BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L
+export INGRESS_CLOCK_GROUP = 40
+export INGRESS_CLOCK_LEAD = 27
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 # Hold is repaired on estimated wires, and the margin covers most of what

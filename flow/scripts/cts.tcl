@@ -174,11 +174,12 @@ foreach branch $branches {
         [expr {$mean - $arrival}]]
 }
 detailed_placement
+source [file dirname [info script]]/ingress_clock.tcl
 
 # Constraints again
 # The port budgets count from the tree's mean arrival, which exists only
-# now, and their reference pin is picked again once the macro branches are
-# final. SDC_FILE is unset in this stage, so the path comes as FUNC_SDC.
+# now, and their reference pin is picked again once the macro and ingress
+# branches are final. SDC_FILE is unset in this stage, so the path comes as FUNC_SDC.
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -187,9 +188,10 @@ report_clock_latency -digits 1
 # Setup, then hold at both corners
 # Hold repair may use the kit's delay cells (HOLD_CELLS), which the
 # platform bars with the rest of its *xp* cells. The largest delays about as
-# much as two buffers in 1.4 times the area of one, and the ingress ports and
-# the macro inputs need several buffers' worth each. They are barred again
-# after this stage, so that later steps neither add nor resize them.
+# much as two buffers in 1.4 times the area of one. The macro inputs need
+# several buffers' worth each, and the ingress inputs one delay cell on
+# their early branches. The delay cells are barred again after this stage,
+# so that later steps neither add nor resize them.
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing_helper -hold

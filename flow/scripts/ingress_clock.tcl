@@ -1,0 +1,158 @@
+# Ingress clock branches, sourced by cts.tcl after the macro branches
+
+# Registers fed from the ingress ports through buffers alone
+set ingress_registers {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^ig_(data|start|valid)\[} [$bterm getName]]} {
+        continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|HB)} $master]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                    lappend ingress_registers $inst
+                }
+            }
+        }
+        set nets $next
+    }
+}
+if {![llength $ingress_registers]} {
+    error "ingress_clock: no register fed from the ingress ports"
+}
+
+# Groups along the edge
+# The ports' minimum input delay counts from the early arrival at the
+# reference register, while each capture register counts its own late
+# arrival. The derates put about 50 ps between the two at SS, which the hold
+# repair made up with a chain of two to four hold buffers on every input. Each
+# group of registers therefore gets a branch like a macro's, with a driver on
+# the trunk above the leaf that clocked most of the group and a buffer at the
+# group's centre, so that it is clocked earlier and one delay cell is enough.
+proc instance_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set ordered [lsort -integer -index 2 [lmap inst $ingress_registers {list $inst {*}[instance_center $inst]}]]
+set group_count [expr {int(ceil([llength $ordered] / double($::env(INGRESS_CLOCK_GROUP))))}]
+set driver_master [[ord::get_db] findMaster [lindex $::env(INGRESS_CLOCK_DRIVERS) 0]]
+set ingress_buffer [[ord::get_db] findMaster $::env(INGRESS_CLOCK_BUFFER)]
+set ingress_branches {}
+for {set group 0} {$group < $group_count} {incr group} {
+    set first [expr {$group * [llength $ordered] / $group_count}]
+    set last [expr {($group + 1) * [llength $ordered] / $group_count - 1}]
+    set members [lrange $ordered $first $last]
+
+    set leaf_counts {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        lassign $member inst x y
+        dict incr leaf_counts [[[$inst findITerm CLK] getNet] getName]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_counts] 0]
+    set leaf_buffer [[[$block findNet $leaf] getFirstOutput] getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set feed_driver [$feed getFirstOutput]
+    set trunk [[[$feed_driver getInst] findITerm A] getNet]
+
+    set name clkbuf_ingress_$group
+    set driver [odb::dbInst_create $block $driver_master ${name}_driver]
+    set driver_net [odb::dbNet_create $block ${name}_driver_net]
+    $driver_net setSigType CLOCK
+    [$driver findITerm A] connect $trunk
+    [$driver findITerm Y] connect $driver_net
+    $driver setLocation {*}[[$feed_driver getInst] getLocation]
+    $driver setPlacementStatus PLACED
+
+    set buffer [odb::dbInst_create $block $ingress_buffer $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    foreach member $members {
+        set clock_pin [[lindex $member 0] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    lappend ingress_branches [list $name $driver $buffer $net $feed]
+    puts [format "ingress_clock: %d registers on %s, from %s above leaf %s" [llength $members] $name \
+        [$trunk getName] [$leaf_buffer getName]]
+}
+detailed_placement
+
+# Branch drivers
+# Each group takes the driver that lands its earliest register closest to
+# INGRESS_CLOCK_LEAD before the mean at the slow corner, and no earlier.
+# Sign-off holds registers at ports within 32 ps of the mean at every corner,
+# and the lead is largest at SS. After routing these registers led by up to
+# 2 ps more. Where even the slowest driver lands a group too early, its
+# buffer hangs on the leaf's feed instead.
+proc earliest_arrival {net} {
+    set earliest ""
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        set arrival [slow_arrival $pin]
+        if {$arrival eq ""} {
+            error "ingress_clock: no clk_fast arrival at [get_full_name $pin]"
+        }
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    return $earliest
+}
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    set arrival [slow_arrival $pin]
+    if {$arrival ne ""} {
+        lappend arrivals $arrival
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set bound [expr {$mean - $::env(INGRESS_CLOCK_LEAD)}]
+puts [format "ingress_clock: registers at %.1f ps mean at the slow corner, ingress from %.1f ps" $mean $bound]
+foreach branch $ingress_branches {
+    lassign $branch name driver buffer net feed
+    set chosen {}
+    foreach cell $::env(INGRESS_CLOCK_DRIVERS) {
+        if {![replace_cell [$driver getName] $cell]} {
+            error "ingress_clock: [$driver getName] cannot take $cell"
+        }
+        set arrival [earliest_arrival $net]
+        if {$arrival >= $bound && (![llength $chosen] || $arrival < [lindex $chosen 1])} {
+            set chosen [list $cell $arrival]
+        }
+    }
+    if {[llength $chosen]} {
+        set chosen [lindex $chosen 0]
+        replace_cell [$driver getName] $chosen
+        set_dont_touch [get_cells [list [$driver getName] [$buffer getName]]]
+        set hookup "through $chosen"
+    } else {
+        set driver_net [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $driver_net
+        [$buffer findITerm A] connect $feed
+        set_dont_touch [get_cells [$buffer getName]]
+        set hookup "on the leaf's feed"
+    }
+    set arrival [earliest_arrival $net]
+    puts [format "ingress_clock: %s from %.1f ps %s, %.1f ps ahead of the mean" $name $arrival $hookup \
+        [expr {$mean - $arrival}]]
+}
+detailed_placement
