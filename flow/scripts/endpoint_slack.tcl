@@ -24,6 +24,12 @@ switch $::env(ENDPOINT_PARASITICS) {
         extract_parasitics -ext_model_file $::env(RCX_RULES)
         write_spef $spef
         read_spef $spef
+        # Constraints again, as the ECO reads them after its extraction
+        read_sdc -mode func $::env(FUNC_SDC)
+        set_propagated_clock [all_clocks]
+        set_mode shift
+        read_sdc -mode shift $::env(SHIFT_SDC)
+        set_mode func
     }
     default { error "endpoint_slack: no parasitics named $::env(ENDPOINT_PARASITICS)" }
 }
