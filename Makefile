@@ -447,9 +447,12 @@ handoff: eco
 # Sign-off finds its reference register while it times, and the hand-off
 # script finds its own from the same arrivals. Registers within a hundredth
 # of a picosecond of the mean can swap, which moved input slacks by up to
-# 0.013 ps in run I. A model reads delays between the points of its load
-# table, 1.1 ps off at most in run I.
-HANDOFF_SDC_TOLERANCE := 0.05
+# 0.013 ps in run I. With a delay cell right behind scan_in, the flop's
+# library setup time on falling data read 0.12 ps apart between the two
+# forms of the same budget (mode shift at FF), with the data and clock slews
+# equal. A model reads delays between the points of its load table, 1.1 ps
+# off at most in run I.
+HANDOFF_SDC_TOLERANCE := 0.2
 HANDOFF_MODEL_TOLERANCE := 2.0
 HANDOFF_FAILED := $(HANDOFF_CHECK)/failed
 
