@@ -46,9 +46,35 @@ pins. The branch skips a leaf stage, so the macro is clocked ahead of the
 flops that launch into it. The driver's cell (BUFx2 to BUFx6f) is chosen at
 that point so that the macro lands as early as possible but no more than 45 ps
 before the latest register at SS, which keeps the domain's skew, macros
-included, under 60 ps. The table shows the macro pins apart: in run K they
-arrive 21 ps before the registers' mean at SS and 13 ps before it at FF. Run
+included, under 60 ps. The table shows the macro pins apart: in run M they
+arrive 19 ps before the registers' mean at SS and 12 ps before it at FF. Run
 record 007 gives the hold cells that this saved.
+
+The 512 ingress capture registers, which the ``ig_*`` ports reach through
+buffers alone, get branches of the same kind. Their ports' minimum input
+delay counts from the early arrival at the budget's reference register, while
+each capture register counts its own late arrival, and the derates put about
+60 ps between the two at SS. On the register tree that cost two to four hold
+cells on every input. ``ingress_clock.tcl`` cuts the registers into 13 groups
+of about 40 along the west edge and gives each group a driver on the trunk
+above the leaf that clocked most of it and a BUFx12f at the group's centre.
+The driver (RVT or LVT, BUFx2 to BUFx6f) is chosen so that the group's
+earliest register lands as close to 27 ps ahead of the registers' mean at SS
+as it can, never earlier. Sign-off holds every register on a port path within
+5% of the period (32.15 ps) of the mean, so 27 ps leaves room for what
+routing adds. At FF the lead is about half as large, and one delay cell an
+input remains.
+
+Scan chains are stitched after the first placement, before there is a tree,
+so a chain passed from leaf to leaf about one hop in five. The derates then
+cost such a hop the early-to-late spread of the clock path below the point
+where the two flops' paths part, about 6 ps between sibling leaves and 10 to
+16 ps between leaves that part higher up, and most of those hops needed hold
+cells. Once the tree stands, ``scan_order.tcl`` orders each chain again. Each
+run of flops between ports and lockup latches keeps its flops and its first
+and last flop, the flops are grouped by leaf, and the groups are ordered by
+wire length plus 10 um for every ps of estimated loss above 4 ps. The chain
+lists are written again for the scan shift simulation.
 
 Insertion and skew
 ------------------
@@ -68,9 +94,11 @@ folder.
 
 .. include:: clock_table.rst
 
-The worst crossing is 21.8 ps at SS (clk_fast to clk_div2), well inside the
-60 ps cap. scan_clk has no insertion cap, and its skew over all 16,112 sinks
-is the same 28 ps as clk_fast's.
+The worst crossing in run M is 24.1 ps at SS, from the clk_div2 lockup latch
+at the end of scan chain 15 into the clk_div4 reset synchronizer, well inside
+the 60 ps cap. scan_clk has no insertion cap, and its skew over all 16,112
+sinks is the same 41 ps as clk_fast's, which the early ingress and macro
+branches set (run K, before the ingress branches: 28 ps).
 
 Dividers
 --------
@@ -109,7 +137,7 @@ power-on, at each of the four phase offsets outside reset, with a single
 domain in reset, and as direct loads under all three resets. It then checks
 mode shift and the ticks for the clk_fast logic.
 
-``make divider-netlist-sim`` runs run K's routed netlist, the whole block
+``make divider-netlist-sim`` runs run M's routed netlist, the whole block
 driven from its pins, for 410 clk_fast cycles at SS and again at FF. The
 delays come from SDF written from the routed database with the same
 extraction as the clock table, using the mean of early and late delays. The
@@ -120,7 +148,7 @@ sync pulses: a load at power-on, a pause from each of the four offsets, and
 loads from the three other offsets. Inputs change a quarter period after the
 watched clk_fast edge. Both benches pass.
 
-.. list-table:: Divider simulations of run K, shortest levels and worst rising-edge offset (ps)
+.. list-table:: Divider simulations of run M, shortest levels and worst rising-edge offset (ps)
    :header-rows: 1
 
    * - Run
@@ -135,22 +163,22 @@ watched clk_fast edge. Both benches pass.
      - 0.0 / 0.0
    * - netlist, SS
      - flops
-     - 319.9 / 966.1
-     - 323.9 / 2,248.1
-     - 7.5 / 5.8
+     - 319.2 / 966.8
+     - 324.0 / 2,248.0
+     - 8.7 / 6.7
    * - netlist, SS
      - gate outputs
-     - 316.2 / 969.8
+     - 316.3 / 969.7
      - 323.9 / 2,248.1
      - not judged
    * - netlist, FF
      - flops
-     - 319.9 / 966.1
-     - 318.6 / 2,253.4
-     - 5.3 / 8.8
+     - 319.7 / 966.3
+     - 318.8 / 2,253.2
+     - 6.6 / 9.8
    * - netlist, FF
      - gate outputs
-     - 316.2 / 969.8
+     - 316.3 / 969.7
      - 317.8 / 2,254.2
      - not judged
 
@@ -168,15 +196,15 @@ prints, in part:
    sink: sync first sampled at edge 194 (load, offset 1), both clocks rose at edge 202
    sink: sync first sampled at edge 264 (load, offset 2), both clocks rose at edge 272
    sink: sync first sampled at edge 335 (load, offset 3), both clocks rose at edge 343
-   FIGURE delay_from_port_ps clk_fast_sink 319.9 clk_div2_gate 162.5 clk_div2_sink 312.4 clk_div4_gate 227.7 clk_div4_sink 314.1
-   FIGURE clk_div2 sink rising_edges 183 high_min_ps 319.9 high_max_ps 319.9 low_min_ps 966.1 align_worst_ps 7.5
-   FIGURE clk_div4 sink rising_edges 90 high_min_ps 323.9 high_max_ps 323.9 low_min_ps 2248.1 align_worst_ps 5.8
+   FIGURE delay_from_port_ps clk_fast_sink 320.2 clk_div2_gate 163.1 clk_div2_sink 311.5 clk_div4_gate 227.6 clk_div4_sink 313.5
+   FIGURE clk_div2 sink rising_edges 183 high_min_ps 319.2 high_max_ps 319.2 low_min_ps 966.8 align_worst_ps 8.7
+   FIGURE clk_div4 sink rising_edges 90 high_min_ps 324.0 high_max_ps 324.0 low_min_ps 2248.0 align_worst_ps 6.7
    DIVIDER PASS
 
 .. figure:: ../runs/pictures/divider_netlist.png
    :width: 640
 
-   Run K's routed netlist at SS around the fourth sync pulse, which finds the
+   Run M's routed netlist at SS around the fourth sync pulse, which finds the
    counter three cycles ahead. Both divided clocks pause and rise again with
    clk_fast at its flop (dotted lines) at edge 145. Drawn by ``make
    divider-picture`` from the simulation's VCD.

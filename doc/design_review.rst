@@ -42,7 +42,7 @@ covers it.
      - Dividers are ICG cells beside the single root mux, one gate behind
        clk_fast. Root mux, gates and counter may use SLVT.
      - insertion and skew table from the routed database (``make
-       clock-report``, ``doc/clock_table.rst``), run K
+       clock-report``, ``doc/clock_table.rst``), run M
    * - R4
      - At the full workload with one feed point per bump 50 um apart, the
        static drop reads 3.3 to 4.5% against 3%.

@@ -3,9 +3,9 @@ Integration notes
 
 These notes are for the chip team that places three Sarawak-TAM instances, one
 per switching section. Ports and packets are in the interface specification,
-behaviour in the Sarawak-TAM specification. Figures come from run K of the run
-table, the clean-clone sign-off of the final layout, unless a line names
-another run.
+behaviour in the Sarawak-TAM specification. Figures come from run M of the run
+table, the clean-clone sign-off of the final layout (release 1.1), unless a
+line names another run.
 
 Outline and pins
 ----------------
@@ -70,27 +70,32 @@ clk_div2 and clk_div4 are made inside and leave only as the timing of the
 north and south ports. The clock page gives the whole table per domain and
 crossing. The insertion that the neighbours must match is that of clk_fast.
 
-.. list-table:: Clock insertion from the pin, run K (ps)
+.. list-table:: Clock insertion from the pin, run M (ps)
    :header-rows: 1
 
    * - Clock
      - SS min / mean / max
      - FF min / mean / max
    * - clk_fast
-     - 292.0 / 321.2 / 330.1
-     - 172.2 / 189.7 / 197.1
+     - 292.3 / 321.3 / 333.3
+     - 172.8 / 190.1 / 200.4
    * - clk_div2
-     - 300.8 / 313.1 / 319.5
-     - 177.2 / 184.1 / 192.3
+     - 299.8 / 312.6 / 319.1
+     - 178.2 / 183.8 / 192.2
    * - clk_div4
-     - 312.6 / 315.2 / 324.6
-     - 177.6 / 180.9 / 188.1
+     - 311.7 / 314.6 / 324.0
+     - 177.4 / 180.6 / 187.5
    * - scan_clk (mode shift)
-     - 290.1 / 317.0 / 328.2
-     - 170.7 / 186.7 / 195.7
+     - 290.4 / 317.0 / 331.4
+     - 171.4 / 186.9 / 199.0
 
 The register files are clocked up to 29 ps ahead of the flops (clk_fast's
 minimum above is a macro clock pin), which their 50 ps of hold asks for. The
+512 ingress capture registers are clocked up to 28 ps ahead of the mean at SS
+(14 ps at FF), within sign-off's window of 5% of the period for registers on
+port paths. The ingress budgets count from the mean, so the hand-off
+constraints and models already hold this lead, and the ingress neighbour's
+outputs must meet them. The
 ingress and egress neighbours build their trees to the same insertion, so the
 top should balance its clk_fast branch to each instance to within the skew
 that those interfaces allow.
@@ -154,8 +159,8 @@ Known weaknesses
 
 - Timing that touches the register files rests on their typical-only
   Liberty and on their empty layout, so it is an estimate.
-- Without the input drivers that the constraints assume, a few inputs miss
-  hold at FF (see the hand-off section).
+- Without the input drivers that the constraints assume, ten inputs miss
+  hold at FF, by up to 12.4 ps (see the hand-off section).
 - The bench does not exercise mode shift (the scan shift simulation does), and
   the verification page lists one mutant that survives with the reason.
 
@@ -226,24 +231,24 @@ clk_div4, for example with clocks of the divided waveform on the block's
 ``clk_fast`` pin and the paths between different clocks cut, as the model
 check does. In mode shift every arc is related to ``scan_clk``.
 
-.. list-table:: Clock pins in the models of run K, at an ideal clock edge (ps)
+.. list-table:: Clock pins in the models of run M, at an ideal clock edge (ps)
    :header-rows: 1
 
    * - Model
      - Insertion, earliest to latest register
      - Minimum period
    * - func SS
-     - 278.4 to 334.3
-     - 634.8
+     - 276.4 to 338.2
+     - 620.1
    * - func FF
-     - 165.2 to 200.1
-     - 356.6
+     - 165.6 to 203.8
+     - 360.7
    * - shift SS
-     - 275.7 to 333.8
-     - 1,171.1
+     - 273.6 to 337.7
+     - 1,145.4
    * - shift FF
-     - 163.2 to 199.5
-     - 578.6
+     - 163.5 to 203.2
+     - 575.6
 
 Each clock-to-output arc comes twice. The plain group holds the late delays
 and the group with ``sdf_cond : "1'b1"`` the early ones, so a timer that takes
@@ -273,8 +278,8 @@ delay is the budget plus the late arrival at that register and its ``-min``
 delay the budget plus the early arrival. Outputs take the early arrival for
 ``-max`` and the late one for ``-min``, with the sign reversed. The arrival
 differs between SS and FF, hence one file for each mode and corner. For
-example, ingress at SS in run K gets ``-max 638.567``, which is the 290 ps budget
-plus the late arrival of 348.567 ps at the reference register.
+example, ingress at SS in run M gets ``-max 638.260``, which is the 290 ps budget
+plus the late arrival of 348.260 ps at the reference register.
 
 clk_div2 and clk_div4 are made inside the block, and a port delay against a
 generated clock would count the clock's latency up to its gate a second
@@ -292,13 +297,13 @@ The hand-off constraints are stricter than sign-off's at the outputs. With a
 reference register, sign-off credits an output path with the clock buffers
 that its launching register shares with the reference register. The top gets
 no such credit, because the register that captures the output there shares no
-buffer inside the block. The credit is 29 ps at the egress outputs and up to
-44 ps at the others. Run J missed the hand-off constraints at ``eg_valid[7]``
+buffer inside the block. The credit is 23 to 29 ps at the egress outputs and up
+to 44 ps at the others (run M). Run J missed the hand-off constraints at ``eg_valid[7]``
 (-9.6 ps) and ``eg_start`` at SS, so the ECO's repair now works to an egress
 budget 30 ps tighter than the specification's, and the block meets the
 hand-off constraints in both modes at both corners.
 
-.. list-table:: Worst slack on run K's layout, sign-off constraints against
+.. list-table:: Worst slack on run M's layout, sign-off constraints against
    hand-off constraints (ps, ``make handoff-check``)
    :header-rows: 1
 
@@ -306,20 +311,20 @@ hand-off constraints in both modes at both corners.
      - Setup
      - Hold
    * - func SS
-     - 8.2 / 8.2
-     - 42.6 / 42.6
+     - 22.9 / 22.9
+     - 30.4 / 30.4
    * - func FF
-     - 168.9 / 168.9
-     - 10.5 / 10.5
+     - 185.3 / 185.3
+     - 5.2 / 5.2
    * - shift SS
-     - 608.5 / 608.5
-     - 44.0 / 44.0
+     - 614.6 / 614.6
+     - 21.8 / 21.8
    * - shift FF
-     - 624.4 / 624.4
-     - 14.0 / 14.0
+     - 626.6 / 626.6
+     - 5.2 / 5.2
 
-The tightest egress outputs with the hand-off constraints are ``eg_start``
-at +12.1 ps and ``eg_valid`` at +15.2 ps (func SS).
+The tightest egress outputs with the hand-off constraints are ``eg_valid``
+at +28.5 ps and ``eg_start`` at +31.4 ps (func SS).
 
 These slacks come from the project's own extraction, so they differ by a few
 ps from sign-off's figures. The block meets the hand-off constraints in both
@@ -356,9 +361,9 @@ fails before it fails itself.
        every net of it with two or more pins has parasitics
    * - constraints against sign-off's
      - with the credit for shared clock buffers turned off, every port's
-       setup and hold slack and the worst slacks agree within 0.05 ps in
+       setup and hold slack and the worst slacks agree within 0.2 ps in
        each mode and corner. With the credit, inputs and inner paths agree
-       within 0.05 ps, and an output may only lose slack
+       within 0.2 ps, and an output may only lose slack
    * - models against the routed block
      - in each mode and corner, the setup and hold slack of every data port,
        with the model in a wrapper, is within 2 ps of the routed block's
@@ -385,9 +390,14 @@ Not built or not checked
   model gives them a recovery arc against ``clk_fast`` instead.
 - The hand-off constraints are not committed, since their numbers follow each
   layout. They are rebuilt with the other views.
-- Without the input drivers, the routed block misses hold by 2.8 ps at FF
-  in mode func at one input (``cfg_rx_data[22]``, run K), and in run E it
-  missed by up to 2.6 ps at a few ``cfg_rx_data`` and ``ig_valid`` bits. The
-  models carry these hold arcs, so the top must provide the driver delay
-  that the sign-off constraints assume (``BUFx2_ASAP7_75t_R``) or more. With
-  those drivers hold is met.
+- Without the input drivers, the routed block misses hold at FF in mode func
+  at 10 inputs, by up to 12.4 ps (``ig_valid[2]``; four ``ig_valid``, three
+  ``ig_start``, two ``cfg_rx_data`` bits and ``div_sync``), read with the
+  hand-off parasitics and the sign-off constraints less their
+  ``set_driving_cell`` line, in run M. The same reading of run K found two
+  misses, up to 5.5 ps at ``cfg_rx_data[22]``. The ingress registers are now
+  clocked earlier and their inputs get one delay cell where they had a chain
+  of buffers, so the drivers' delay counts for more. The models carry these
+  hold arcs, so the top must provide the driver delay that the sign-off
+  constraints assume (``BUFx2_ASAP7_75t_R``) or more. With those drivers no
+  input comes within 5 ps of a hold miss.

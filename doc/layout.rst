@@ -35,6 +35,14 @@ Build
      - timing repair on extracted wires and a second route of the nets that
        the router left markers on, as the flow variant ``eco``, whose DEF and
        GDS sign-off reads
+   * - ``make hold-report``
+     - hold cells of the final layout by the endpoints they serve and by the
+       step that added them
+   * - ``make hold-margin``
+     - each hold repair's endpoint slack against sign-off's at the same
+       endpoints (``SIGNOFF_TIMING`` names the sign-off run)
+   * - ``make scan-hops``
+     - hold cells on every scan link, with the clock leaves at its ends
    * - ``make clock-report``
      - clock insertion and skew of the routed design at each corner
    * - ``make vt-report``
@@ -223,6 +231,66 @@ across the whole channel drove the channel's other logic east of the column
 and overflowed M6 over it. The west column stands at the core's edge, so its
 write ports need no region. The ECO's marker step is kept as a guard and
 reports how many nets it routed again.
+
+Hold repair
+-----------
+
+Hold is repaired three times: after the clock tree on wires estimated from
+the placement, after global route on its routes, and in the ECO on the
+extracted wires. Only the first repair may use the kit's delay cells (HB1 to
+HB4). Each repair brings the endpoints under its margin up to the margin and
+leaves every other endpoint as it is.
+
+The margin follows from how far each step's timing reads hold above
+sign-off's. ``make hold-margin`` reads every endpoint whose hold slack the
+step's own session puts under 30 ps, and compares it with sign-off's slack
+there on the final layout. An endpoint that a later step gave a hold cell is
+left out of the earlier steps' figures. On run K the differences at FF were:
+
+.. list-table:: Flow hold slack less sign-off's at the same endpoints, run K, FF (ps)
+   :header-rows: 1
+
+   * - Step
+     - Endpoints
+     - Worst
+     - 99%
+     - Median
+   * - after the clock tree
+     - 12,861
+     - +8.2
+     - +3.4
+     - +0.5
+   * - global route
+     - 12,784
+     - +10.5
+     - +6.2
+     - +0.5
+   * - ECO
+     - 13,344
+     - +5.0
+     - +2.0
+     - +0.6
+
+Both modes give the same figures within 0.1 ps. At SS no endpoint came
+within 30 ps in any step (sign-off's least SS hold was +45.4 ps), and the flow
+does not time TT, where sign-off's least hold (+26.4 ps) stands well above
+FF's. The ECO is the last repair and its figure is unbiased, so its worst
+lead of 5.0 ps is the margin: an endpoint that the ECO leaves at 5 ps or more
+meets hold at sign-off. The earlier steps read up to 10.5 ps high, and their
+figures even miss the endpoints that a later step had to repair. They work to
+the same 5 ps, and the ECO repairs the few endpoints that they leave short
+(99 nets in run M). On run M the ECO read hold at most 5.5 ps above sign-off
+(99% within 2.6 ps), and sign-off's least hold was +3.2 ps at FF. The
+margin is thus at the edge of what the two layouts support: an endpoint that
+the ECO left at exactly 5 ps with run M's worst lead would read -0.5 ps at
+sign-off, and a new layout needs ``make hold-margin`` again. A margin of 9 ps after the tree and 11 ps after global
+route, each step's own worst figure, gave 581 more hold cells in a trial on
+the same netlist for the same final slack.
+
+The ingress registers hang on clock branches of their own that land them up
+to 27 ps ahead of the mean at SS, and the scan chains are ordered again by
+clock leaf after the tree, so that few scan hops run between leaves whose
+clock paths part high in the tree. The clocks page describes both.
 
 Floorplan check
 ---------------

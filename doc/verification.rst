@@ -125,8 +125,8 @@ written for. With the new runs, sign-off run ``mutants_3`` (commit
 ``f16ebd4``) catches 29 of 30 mutants over all modules and 19 of 20 in control
 logic, against 28 of 30 and 16 of 20 in run E. The draw is the same, and
 sign-off proved mutants 0 and 96 equivalent in both. The whole sign-off of the
-final layout (run K) gave the same figures, with 97.3% of lines and 92.4% of
-branches covered.
+final layout (runs K and M) gave the same figures, with 97.3% of lines and
+92.4% of branches covered.
 
 .. list-table::
    :header-rows: 1
@@ -208,5 +208,5 @@ conflicting tap-map row at the decoder, which no port can create.
 Timing that touches the register files rests on their typical-only Liberty,
 which the constraints derate twice as much as the cells, and on their empty
 layout, so it is an estimate. Without the input drivers that the constraints
-assume, one configuration input misses hold at FF (the integration notes give
-the figure).
+assume, ten inputs miss hold at FF by up to 12.4 ps (the integration notes
+give the figures).
