@@ -8,8 +8,7 @@ Commit ``f7a3dda`` takes them in, leaves ``signoff/pending`` empty, and
 changes nothing in the design, the flow or the tests.
 
 Run L is ``make signoff`` from a clean clone of ``f7a3dda`` with an empty
-build folder, checked out beside the project's lock so that the lock check
-applies. It rebuilt synthesis, the flow, the own checks and the whole
+build folder, in a checkout where the lock check applies. It rebuilt synthesis, the flow, the own checks and the whole
 sign-off in 19 minutes 47 seconds. Its final DEF is byte for byte run K's.
 The release run, ``signoff run signoff/sarawak_tam.toml --release`` on run
 L's build, took 16 minutes 30 seconds. Both ended the same way:

@@ -153,3 +153,15 @@ the standard-cell area.
      - 0
      - 11,122
      - ``009-release-1.0.rst``
+   * - M
+     - 3dd5a44
+     - hold margin from sign-off without padding, scan order by clock leaf,
+       ingress clock branches; whole ``make signoff`` from a clean clone and
+       the release run (release 1.1)
+     - +30.0
+     - 0
+     - +3.2
+     - 104 over adjusted capacity
+     - 0
+     - 10,799
+     - ``010-hold-recovery.rst``
