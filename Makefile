@@ -55,7 +55,7 @@ FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl post_floorplan.tc
 	macros.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl post_global_place.tcl scan_stitch.tcl \
 	report_place.tcl)
-CTS_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,clock_tree.tcl cts.tcl ingress_clock.tcl scan_order.tcl)
+CTS_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,clock_tree.tcl cts.tcl ingress_clock.tcl scan_order.tcl modes.tcl)
 ROUTE_SCRIPTS = $(TOOLS_DIR)/finish_route.tcl $(FLOW_SCRIPTS)/global_route.tcl
 FINAL_SCRIPTS = $(FLOW_SCRIPTS)/final.tcl
 FLOW_SETTINGS = $(FLOW_HOME) $(FLOW_CORES) $(FLOW_TOOL_ARGS)
@@ -159,7 +159,7 @@ ECO_RESULTS := $(FLOW_DIR)/results/asap7/sarawak_tam/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
 eco: final
-	$(call stage,eco,$(ECO_RESULTS)/6_final.gds,$(RESULTS)/final.inputs.sha256 $(ROOT)/flow/scripts/eco.tcl,$(FLOW_SETTINGS))
+	$(call stage,eco,$(ECO_RESULTS)/6_final.gds,$(RESULTS)/final.inputs.sha256 $(ROOT)/flow/scripts/eco.tcl $(FLOW_SCRIPTS)/modes.tcl,$(FLOW_SETTINGS))
 	$(PYTHON) $(ROOT)/flow/scripts/power_sources.py $(ECO_RESULTS)/6_final.def $(FLOW_DIR)/power_sources.toml
 	@cmp -s $(FLOW_DIR)/power_sources.toml $(ROOT)/signoff/power_sources.toml || \
 		echo "note: signoff/power_sources.toml differs from the routed layout's; copy $(FLOW_DIR)/power_sources.toml over it"

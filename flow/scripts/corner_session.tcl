@@ -15,3 +15,14 @@ proc load_corner {corner odb} {
     }
     read_db $odb
 }
+
+# Constraints of one mode, with the clocks propagated through the built tree
+proc read_mode {mode} {
+    set ::clock_tree_built 1
+    switch $mode {
+        func { read_sdc $::env(FUNC_SDC) }
+        shift { read_sdc $::env(SHIFT_SDC) }
+        default { error "read_mode: no mode $mode" }
+    }
+    set_propagated_clock [all_clocks]
+}

@@ -122,34 +122,30 @@ proc slow_arrival {pin} {
     }
     return [expr {($early + $late) / 2.0}]
 }
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-    set arrival [slow_arrival $pin]
-    if {$arrival ne ""} {
-        lappend arrivals $arrival
+proc slow_register_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set arrival [slow_arrival $pin]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
     }
+    return $arrivals
 }
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set latest [tcl::mathfunc::max {*}$arrivals]
-set bound [expr {$latest - $::env(MACRO_CLOCK_SKEW)}]
-puts [format "cts: registers at %.1f ps mean and %.1f ps latest at the slow corner, macros from %.1f ps" \
-    $mean $latest $bound]
-foreach branch $branches {
-    lassign $branch inst_name driver net feed
-    set pin [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] 0]
-    set buffer [[$net getFirstOutput] getInst]
+
+# Driver of a branch: the fastest of the cells that lands the branch no
+# earlier than the bound, or none, with the branch's buffer on the leaf's own
+# feed, where even the slowest lands it too early. arrival_of is the command
+# that reads the branch's arrival.
+proc choose_branch_driver {driver buffer feed cells bound arrival_of} {
     set chosen {}
-    foreach cell $::env(MACRO_CLOCK_DRIVERS) {
+    foreach cell $cells {
         if {![replace_cell [$driver getName] $cell]} {
             error "cts: [$driver getName] cannot take $cell"
         }
-        set arrival [slow_arrival $pin]
+        set arrival [{*}$arrival_of]
         if {$arrival eq ""} {
-            error "cts: no clk_fast arrival at [get_full_name $pin]"
+            error "cts: no clk_fast arrival behind [$driver getName]"
         }
         if {$arrival >= $bound && (![llength $chosen] || $arrival < [lindex $chosen 1])} {
             set chosen [list $cell $arrival]
@@ -159,16 +155,32 @@ foreach branch $branches {
         set chosen [lindex $chosen 0]
         replace_cell [$driver getName] $chosen
         set_dont_touch [get_cells [list [$driver getName] [$buffer getName]]]
-        set hookup "through $chosen"
-    } else {
-        set driver_net [[$buffer findITerm A] getNet]
-        [$buffer findITerm A] disconnect
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $driver_net
-        [$buffer findITerm A] connect $feed
-        set_dont_touch [get_cells [$buffer getName]]
-        set hookup "on the leaf's feed"
+        return "through $chosen"
     }
+    set driver_net [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $driver_net
+    [$buffer findITerm A] connect $feed
+    set_dont_touch [get_cells [$buffer getName]]
+    return "on the leaf's feed"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [slow_register_arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set bound [expr {$latest - $::env(MACRO_CLOCK_SKEW)}]
+puts [format "cts: registers at %.1f ps mean and %.1f ps latest at the slow corner, macros from %.1f ps" \
+    $mean $latest $bound]
+foreach branch $branches {
+    lassign $branch inst_name driver net feed
+    set pin [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] 0]
+    set buffer [[$net getFirstOutput] getInst]
+    set hookup [choose_branch_driver $driver $buffer $feed $::env(MACRO_CLOCK_DRIVERS) $bound [list slow_arrival $pin]]
     set arrival [slow_arrival $pin]
     puts [format "cts: %s clocked at %.1f ps %s, %.1f ps ahead of the mean" $inst_name $arrival $hookup \
         [expr {$mean - $arrival}]]
@@ -202,17 +214,9 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_T
 # Hold in mode shift
 # The flow times mode func, where the scan inputs are held still, so the
 # paths from scan_in to the first flop of each chain get their hold repair
-# here, with mode shift loaded beside it at both corners. The first named
-# mode takes the place of the constraints read so far, so func is read
-# again under its own name. Shift's scenes must exist before its
-# constraints are read, or its port budgets find no tree to count from.
-read_sdc -mode func $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-set_mode shift
-define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
-read_sdc -mode shift $::env(SHIFT_SDC)
-set_mode func
+# here, with mode shift loaded beside it at both corners.
+source [file dirname [info script]]/modes.tcl
+define_modes
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS)
 set_dont_use $::env(HOLD_CELLS)

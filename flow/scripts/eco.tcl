@@ -10,6 +10,10 @@ file mkdir $eco_dir
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Both modes
+source [file dirname [info script]]/modes.tcl
+define_modes
+
 # Egress budget at the top
 # Sign-off credits an egress path with the clock buffers that its register
 # shares with the reference register of the budget. At the top the capturing
@@ -17,26 +21,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # 30 ps at SS. The repair here therefore works to a budget 30 ps tighter than
 # the specification's, so that the hand-off constraints are met too. The
 # final report and sign-off read the specification's budget again.
-proc read_constraints {} {
-    read_sdc -mode func $::env(FUNC_SDC)
-    set_propagated_clock [all_clocks]
+proc tighten_egress {} {
     set egress_ports [get_ports {eg_data[*] eg_start[*] eg_valid[*]}]
     set_output_delay {*}[at_mean_arrival clk_fast] -max [expr {260 + $::env(ECO_EGRESS_MARGIN)}] $egress_ports
-    set_mode shift
-    read_sdc -mode shift $::env(SHIFT_SDC)
-    set_mode func
 }
-
-# Both modes
-# As after the clock tree: func under its own name, then shift's scenes and
-# both modes' constraints.
-set ::clock_tree_built 1
-read_sdc -mode func $::env(FUNC_SDC)
-set_mode shift
-define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
-set_mode func
-read_constraints
+tighten_egress
 
 proc worst_slack {kind} {
     with_output_to_variable text [list report_worst_slack -$kind -digits 3]
@@ -47,15 +36,15 @@ proc worst_slack {kind} {
 }
 
 # Timing sees the extracted wires once they are read back, at every scene.
-# The constraints are read again after them, as sign-off reads them, because
-# the drivers that they set at the inputs are timed against the loads that
-# they found: read before the wires, scan_in[4]'s hold read 6.5 ps high.
+# The constraints follow them: read before the wires, scan_in[4]'s hold read
+# 6.5 ps high.
 proc report_slack {stage} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(ECO_RESULTS_DIR)/7_eco.spef
     write_spef $spef
     read_spef $spef
-    read_constraints
+    read_modes
+    tighten_egress
     set setup [worst_slack max]
     set hold [worst_slack min]
     puts [format "eco: %s, worst setup slack %.1f ps, worst hold slack %.1f ps" $stage $setup $hold]

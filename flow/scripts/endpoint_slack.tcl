@@ -6,14 +6,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ENDPOINT_ODB)
 read_sdc $::env(FUNC_SDC)
 
-set ::clock_tree_built 1
-read_sdc -mode func $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-set_mode shift
-define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
-read_sdc -mode shift $::env(SHIFT_SDC)
-set_mode func
+source [file dirname [info script]]/modes.tcl
+define_modes
 
 source $::env(SET_RC_TCL)
 switch $::env(ENDPOINT_PARASITICS) {
@@ -24,12 +18,7 @@ switch $::env(ENDPOINT_PARASITICS) {
         extract_parasitics -ext_model_file $::env(RCX_RULES)
         write_spef $spef
         read_spef $spef
-        # Constraints again, as the ECO reads them after its extraction
-        read_sdc -mode func $::env(FUNC_SDC)
-        set_propagated_clock [all_clocks]
-        set_mode shift
-        read_sdc -mode shift $::env(SHIFT_SDC)
-        set_mode func
+        read_modes
     }
     default { error "endpoint_slack: no parasitics named $::env(ENDPOINT_PARASITICS)" }
 }

@@ -115,42 +115,14 @@ proc earliest_arrival {net} {
     return $earliest
 }
 estimate_parasitics -placement
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-    set arrival [slow_arrival $pin]
-    if {$arrival ne ""} {
-        lappend arrivals $arrival
-    }
-}
+set arrivals [slow_register_arrivals]
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set bound [expr {$mean - $::env(INGRESS_CLOCK_LEAD)}]
 puts [format "ingress_clock: registers at %.1f ps mean at the slow corner, ingress from %.1f ps" $mean $bound]
 foreach branch $ingress_branches {
     lassign $branch name driver buffer net feed
-    set chosen {}
-    foreach cell $::env(INGRESS_CLOCK_DRIVERS) {
-        if {![replace_cell [$driver getName] $cell]} {
-            error "ingress_clock: [$driver getName] cannot take $cell"
-        }
-        set arrival [earliest_arrival $net]
-        if {$arrival >= $bound && (![llength $chosen] || $arrival < [lindex $chosen 1])} {
-            set chosen [list $cell $arrival]
-        }
-    }
-    if {[llength $chosen]} {
-        set chosen [lindex $chosen 0]
-        replace_cell [$driver getName] $chosen
-        set_dont_touch [get_cells [list [$driver getName] [$buffer getName]]]
-        set hookup "through $chosen"
-    } else {
-        set driver_net [[$buffer findITerm A] getNet]
-        [$buffer findITerm A] disconnect
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $driver_net
-        [$buffer findITerm A] connect $feed
-        set_dont_touch [get_cells [$buffer getName]]
-        set hookup "on the leaf's feed"
-    }
+    set hookup [choose_branch_driver $driver $buffer $feed $::env(INGRESS_CLOCK_DRIVERS) $bound \
+        [list earliest_arrival $net]]
     set arrival [earliest_arrival $net]
     puts [format "ingress_clock: %s from %.1f ps %s, %.1f ps ahead of the mean" $name $arrival $hookup \
         [expr {$mean - $arrival}]]

@@ -6,13 +6,7 @@ set corner $::env(SCAN_TIMING_CORNER)
 source [file dirname [info script]]/corner_session.tcl
 load_corner $corner $::env(SCAN_TIMING_ODB)
 
-set ::clock_tree_built 1
-switch $mode {
-    func { read_sdc $::env(FUNC_SDC) }
-    shift { read_sdc $::env(SHIFT_SDC) }
-    default { error "scan_timing: no mode $mode" }
-}
-set_propagated_clock [all_clocks]
+read_mode $mode
 
 # Parasitics
 source $::env(SET_RC_TCL)
