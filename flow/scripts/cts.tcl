@@ -50,6 +50,34 @@ if {![llength $leaves]} {
     error "cts: no leaf of the clk_fast tree found"
 }
 
+# Branch from the trunk above a leaf: a driver beside the driver of the
+# leaf's feed, and a buffer at (x, y) that drives a new clock net for the
+# branch's loads. Returns the driver, the buffer, its net, the leaf's feed,
+# the trunk and the leaf's buffer.
+proc build_branch {block name leaf_net driver_master buffer_master x y} {
+    set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set feed_driver [$feed getFirstOutput]
+    set trunk [[[$feed_driver getInst] findITerm A] getNet]
+
+    set driver [odb::dbInst_create $block $driver_master ${name}_driver]
+    set driver_net [odb::dbNet_create $block ${name}_driver_net]
+    $driver_net setSigType CLOCK
+    [$driver findITerm A] connect $trunk
+    [$driver findITerm Y] connect $driver_net
+    $driver setLocation {*}[[$feed_driver getInst] getLocation]
+    $driver setPlacementStatus PLACED
+
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [list $driver $buffer $net $feed $trunk $leaf_buffer]
+}
+
 # Macro clock pins
 # A macro's two clock pins load a leaf about as much as its 45 flops, and
 # its inputs need 50 ps of hold at every corner. Each macro therefore gets a
@@ -79,30 +107,12 @@ dict for {inst_name pin_names} $macros {
             set best_distance $distance
         }
     }
-    set leaf_buffer [[$best getFirstOutput] getInst]
-    set feed [[$leaf_buffer findITerm A] getNet]
-    set feed_driver [$feed getFirstOutput]
-    set trunk [[[$feed_driver getInst] findITerm A] getNet]
-
     set name clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]
-    set driver [odb::dbInst_create $block $driver_master ${name}_driver]
-    set driver_net [odb::dbNet_create $block ${name}_driver_net]
-    $driver_net setSigType CLOCK
-    [$driver findITerm A] connect $trunk
-    [$driver findITerm Y] connect $driver_net
-    $driver setLocation {*}[[$feed_driver getInst] getLocation]
-    $driver setPlacementStatus PLACED
-
-    set buffer [odb::dbInst_create $block $macro_buffer $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $driver_net
-    [$buffer findITerm Y] connect $net
+    lassign [build_branch $block $name $best $driver_master $macro_buffer $x $y] \
+        driver buffer net feed trunk leaf_buffer
     foreach pin_name $pin_names {
         [$inst findITerm $pin_name] connect $net
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     lappend branches [list $inst_name $driver $net $feed]
     puts [format "cts: %s %s on %s, from %s above leaf %s" $inst_name [join $pin_names ,] \
         $name [$trunk getName] [$leaf_buffer getName]]

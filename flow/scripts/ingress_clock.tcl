@@ -62,32 +62,15 @@ for {set group 0} {$group < $group_count} {incr group} {
         incr sum_y $y
     }
     set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_counts] 0]
-    set leaf_buffer [[[$block findNet $leaf] getFirstOutput] getInst]
-    set feed [[$leaf_buffer findITerm A] getNet]
-    set feed_driver [$feed getFirstOutput]
-    set trunk [[[$feed_driver getInst] findITerm A] getNet]
-
     set name clkbuf_ingress_$group
-    set driver [odb::dbInst_create $block $driver_master ${name}_driver]
-    set driver_net [odb::dbNet_create $block ${name}_driver_net]
-    $driver_net setSigType CLOCK
-    [$driver findITerm A] connect $trunk
-    [$driver findITerm Y] connect $driver_net
-    $driver setLocation {*}[[$feed_driver getInst] getLocation]
-    $driver setPlacementStatus PLACED
-
-    set buffer [odb::dbInst_create $block $ingress_buffer $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $driver_net
-    [$buffer findITerm Y] connect $net
+    lassign [build_branch $block $name [$block findNet $leaf] $driver_master $ingress_buffer \
+        [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] \
+        driver buffer net feed trunk leaf_buffer
     foreach member $members {
         set clock_pin [[lindex $member 0] findITerm CLK]
         $clock_pin disconnect
         $clock_pin connect $net
     }
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
     lappend ingress_branches [list $name $driver $buffer $net $feed]
     puts [format "ingress_clock: %d registers on %s, from %s above leaf %s" [llength $members] $name \
         [$trunk getName] [$leaf_buffer getName]]
