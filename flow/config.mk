@@ -102,9 +102,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 # read up to 11 ps high, and the ECO repairs what they leave short. No
 # endpoint that meets the margin is padded (the layout notes give the
 # figures).
-export CTS_HOLD_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
 # Delay cells for the hold repair after the clock tree alone
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 

@@ -219,7 +219,7 @@ report_clock_latency -digits 1
 # so that later steps neither add nor resize them.
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS) -verbose
 
 # Hold in mode shift
 # The flow times mode func, where the scan inputs are held still, so the
@@ -228,7 +228,7 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_T
 source [file dirname [info script]]/modes.tcl
 define_modes
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose

@@ -156,7 +156,7 @@ remove_fillers
 
 # Hold under the margin is repaired too, because sign-off reads hold a few ps
 # below what this extraction gives.
-if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN)} {
+if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN)} {
     puts "eco: nothing to repair"
 } else {
     set before [cell_places $block]
@@ -167,7 +167,7 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN)} {
     # removed buffers would change nets that this round cannot find.
     global_route -start_incremental
     repair_design
-    repair_timing -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS) -skip_pin_swap \
+    repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS) -skip_pin_swap \
         -skip_gate_cloning -skip_buffer_removal -skip_cell_moves -verbose
     detailed_placement
     global_route -end_incremental
