@@ -153,6 +153,20 @@ the standard-cell area.
      - 0
      - 11,122
      - ``009-release-1.0.rst``
+   * - M trials
+     - 3dd5a44
+     - eight trials on run K's netlist: margins (two settings), delay cells
+       at global route, power recovery (stopped at global route), scan
+       order, ingress branches, and both together before the ECO read its
+       constraints after its wires (sign-off hold -0.1 ps at scan_in[4]);
+       sign-off timing ran on four of them
+     - +15.6 to +32.1
+     - 0
+     - -0.1 to +14.2
+     -
+     - 0
+     -
+     - ``010-hold-recovery.rst``
    * - M
      - 3dd5a44
      - hold margin from sign-off without padding, scan order by clock leaf,
