@@ -54,7 +54,7 @@ FLOW_INPUTS = $(FLOW_CONFIG) $(FUNC_SDC) $(SHIFT_SDC) $(TOOLS_DIR)/tools.mk
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl post_floorplan.tcl pins.tcl scan_swap.tcl \
 	macros.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl post_global_place.tcl scan_stitch.tcl \
-	report_place.tcl)
+	spares.tcl report_place.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,clock_tree.tcl cts.tcl ingress_clock.tcl scan_order.tcl modes.tcl)
 ROUTE_SCRIPTS = $(TOOLS_DIR)/finish_route.tcl $(FLOW_SCRIPTS)/global_route.tcl
 FINAL_SCRIPTS = $(FLOW_SCRIPTS)/final.tcl

@@ -71,6 +71,28 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
 # new cells.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 
+# Spare cells
+# Groups of spare cells go into free sites of the legal placement and are
+# fixed there, so that a change after the base layers costs metal only. A
+# logic group stands at the middle of each square of the grid, and a timing
+# group at the corners between them in the west and south bands, which
+# double the density there. The layout notes derive the pitch and the mix.
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_PITCH = 15
+export SPARE_WEST_BAND = 50
+export SPARE_SOUTH_BAND = 20
+# Depth of the strip kept free in front of each slot memory's pin edge,
+# beyond its halo (um)
+export SPARE_PIN_CLEARANCE = 5
+export SPARE_PIN_CHANNEL_MACRO = fakeregfile_128x64
+export SPARE_LOGIC_CELLS = INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+                           NAND2xp5_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R NOR2xp33_ASAP7_75t_R \
+                           AOI21xp5_ASAP7_75t_R OAI21xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R XNOR2xp5_ASAP7_75t_R \
+                           AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R \
+                           HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export SPARE_TIMING_CELLS = BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+
 # Clock tree
 # Port budgets follow the built tree, so timing repair runs in POST_CTS_TCL
 # after the constraints are read again.

@@ -46,7 +46,8 @@ result [expr {abs($aspect / $target_aspect - 1.0) <= $aspect_tolerance}] aspect 
 
 # Utilization
 # Cells, taps and macros over the core, with each plain flop counted at the
-# size of its scan twin until the chains are stitched
+# size of its scan twin until the chains are stitched. Spare flops stay out
+# of the chains.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set placed_area 0.0
 set scan_growth 0.0
@@ -60,7 +61,8 @@ foreach inst [$block getInsts] {
         incr unplaced
     }
     set placed_area [expr {$placed_area + [area_um2 $master]}]
-    if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive flavour]} {
+    if {![string match spare_* [$inst getName]] &&
+        [regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive flavour]} {
         set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour]
         set scan_growth [expr {$scan_growth + [area_um2 $scan_master] - [area_um2 $master]}]
     }

@@ -22,12 +22,17 @@ MACRO_UNITS = [
 # Filler, decap and tap cells are left out, so that free space stays white.
 PHYSICAL_CLASSES = {"SPACER", "WELLTAP"}
 
+# Spare cells are drawn larger than they are, so that a group shows at 600 px
+SPARE_PREFIX = "spare_"
+SPARE_GROWTH_UM = 0.5
+
 # Layers and their colours, drawn bottom to top. The labels' frame makes them
 # bold in the large picture only, because at 300 px it blurs them.
-DIE, CELLS, MACROS, LABELS, NAMES = range(5)
+DIE, CELLS, SPARES, MACROS, LABELS, NAMES = range(6)
 STYLE = {
     DIE: dict(fill=0xFFFFFF, frame=0x202020, dither=1, width=2),
     CELLS: dict(fill=0xB4CCE4, frame=0xB4CCE4, dither=0, width=0),
+    SPARES: dict(fill=0xD06000, frame=0xD06000, dither=0, width=0),
     MACROS: dict(fill=0xFFF8EC, frame=0xB01818, dither=0, width=2),
     LABELS: dict(fill=0xB01818, frame=0xB01818, dither=0, width=1),
     NAMES: dict(fill=0x202020, frame=0x202020, dither=0, width=0),
@@ -173,6 +178,9 @@ def build_layout(units, die, components, lefs, unit_names):
         box = db.Box(origin[0], origin[1], origin[0] + width, origin[1] + height)
         if "BLOCK" in lef["class"]:
             macros.append((name, box))
+        elif name.startswith(SPARE_PREFIX):
+            growth = round(SPARE_GROWTH_UM * units)
+            shapes[SPARES].insert(box.enlarged(growth, growth))
         else:
             shapes[CELLS].insert(box)
     if unknown:
