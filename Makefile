@@ -263,6 +263,24 @@ scan-hops:
 	$(PYTHON) $(FLOW_SCRIPTS)/scan_hops.py $(SCAN_HOPS_DEF) --timing $(SCAN_HOPS_DIR)/timing_shift_fast.tsv \
 		--hops $(SCAN_HOPS_DIR)/hops.tsv | tee $(SCAN_HOPS_DIR)/summary.txt
 
+# Spare cells of the final layout: their kinds, regions and area, their
+# distance from registers and ports, and their ties, open outputs and places
+# against the placed design. SPARE_REGISTER_DISTANCE and SPARE_PORT_DISTANCE
+# (um), when given, bound the distance to the nearest logic group.
+SPARE_PLACED_ODB ?= $(RESULTS)/3_place.odb
+SPARE_FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
+SPARE_REGISTER_DISTANCE ?=
+SPARE_PORT_DISTANCE ?=
+SPARE_REPORT_DIR := $(BUILD)/spare_report
+.PHONY: spare-report
+
+spare-report:
+	rm -rf $(SPARE_REPORT_DIR) && mkdir -p $(SPARE_REPORT_DIR)
+	$(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(FLOW_SCRIPTS)/spare_report.tcl RUN_LOG_NAME_STEM=spare_report \
+		SPARE_PLACED_ODB=$(SPARE_PLACED_ODB) SPARE_FINAL_ODB=$(SPARE_FINAL_ODB) \
+		SPARE_REGISTER_DISTANCE=$(SPARE_REGISTER_DISTANCE) SPARE_PORT_DISTANCE=$(SPARE_PORT_DISTANCE) \
+		SPARE_REPORT=$(SPARE_REPORT_DIR)/spare_report.rst
+
 # Sign-off. CI runs the function checks, the flow through the ECO, the early
 # check of the placed design and the project's own checks; make signoff runs
 # the whole sign-off on the final layout after the same own checks.
