@@ -43,6 +43,9 @@ Build
        endpoints (``SIGNOFF_TIMING`` names the sign-off run)
    * - ``make scan-hops``
      - hold cells on every scan link, with the clock leaves at its ends
+   * - ``make spare-report``
+     - spare cells of the final layout, their reach from registers and ports,
+       and their ties, open outputs and places
    * - ``make clock-report``
      - clock insertion and skew of the routed design at each corner
    * - ``make vt-report``
@@ -318,3 +321,75 @@ when a target is missed.
 The utilization tolerance of 2 points is about what buffering and repair move
 the placed area from one netlist to the next, so a larger miss means that the
 growth allowance needs a new figure.
+
+Spare cells
+-----------
+
+Spare cells let a later logic or timing change be made in metal alone. They
+are placed in groups after detailed placement, at legal sites, and stay FIXED
+from there to the final layout. A logic group holds one INVx1, BUFx2, BUFx6f,
+NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5, XOR2xp5, XNOR2xp5, AO22x1 and
+DFFHQNx1 each and the delay cells HB1xp67 to HB4xp67, all RVT. A timing group
+holds buffers and delay cells. Each group has one TIELOx1, whose net ties
+every input of the group's spares, the flop's clock and data included, and
+the outputs are left open. The names carry the group, ``l`` and a number for
+a logic group and ``t`` for a timing group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance or net
+     - Example
+   * - spare cell, ``spare_<group>_<kind><index>``
+     - ``spare_l012_nand2_0``
+   * - tie cell, ``spare_<group>_tie``
+     - ``spare_l012_tie``
+   * - tie net, ``spare_<group>_tie_lo``
+     - ``spare_l012_tie_lo``
+
+``make spare-report`` reads the placed and the final database
+(``SPARE_PLACED_ODB`` and ``SPARE_FINAL_ODB``, the placement's and the ECO's
+unless given) and writes ``build/spare_report/spare_report.rst``. Each spare's
+group is taken from its name, and its kind from its cell without the drive
+strength and threshold, so NAND2xp5_ASAP7_75t_R is a NAND2 and BUFx2 and
+BUFx6f are both BUF. The report counts the spares by kind and by ninth of the
+core (SW to NE), counts the groups of each type, and compares the spare area
+with the standard-cell area, in which fillers, taps and macros are not
+counted. It also gives the core's utilization with and without the spares,
+counting every cell but the fillers as the floorplan check does.
+
+For every register and every port, the report measures the Manhattan distance
+to the nearest spare of each kind and to the nearest group of each type,
+centre to centre, and lists the median, the 90th and 99th percentiles and the
+worst with its name. Registers are all sequential cells except the spares
+(flops, lockup latches and the two clock gates). A port is measured from the
+centre of its pin shapes, and a group from the mean of its cells' centres.
+
+The check fails on any of the following, and the report lists every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - tied inputs
+     - a spare input has no net, or its net has any driver besides a single
+       tie cell output (a port counts as a driver)
+   * - open outputs
+     - the net of a spare output reaches another pin or a port
+   * - places
+     - a spare of the placed database is missing from the final one or has
+       another cell, location or orientation there, or a spare of the final
+       database is not in the placed one
+   * - status
+     - a spare is not FIXED in the final database
+   * - reach
+     - a register lies further from the nearest logic group than
+       ``SPARE_REGISTER_DISTANCE`` (um), or a port further than
+       ``SPARE_PORT_DISTANCE``, where these are given
+   * - inputs
+     - a database cannot be read or holds no spare, the final one holds no
+       register or a port without a pin shape, or a spare has no group in its
+       name or is no kit cell
+
+The report takes about a second on the full design.
