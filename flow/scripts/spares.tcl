@@ -280,7 +280,7 @@ foreach group $groups {
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ne "SIGNAL"} {
+            if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
                 continue
             }
             if {$master eq $tie_master ? $mterm eq $tie_pin : [$mterm getIoType] eq "INPUT"} {
