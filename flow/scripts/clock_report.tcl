@@ -63,12 +63,28 @@ foreach master $macro_masters {
     }
 }
 
+# A spare flop's clock pin is tied low until a change connects it, so it is
+# listed apart and is no sink.
+proc tied_pin {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    string match TIE* [[[[$net getFirstOutput] getInst] getMaster] getName]
+}
+
 set latency [dict create]
 set unclocked 0
+set tied 0
 foreach pin $sinks {
     set name [get_full_name $pin]
     set master [get_property [get_cells -of_objects $pin] ref_name]
     set kind [expr {$master in $macro_masters ? "macro" : "register"}]
+    if {[tied_pin $pin]} {
+        puts $data "tied\t$kind\t$name"
+        incr tied
+        continue
+    }
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     set found 0
     foreach line [split $text \n] {
@@ -97,7 +113,8 @@ foreach pin $sinks {
         incr unclocked
     }
 }
-puts "clock_report: [llength $sinks] sinks, $unclocked without a clock, in mode $mode at $corner"
+puts "clock_report: [expr {[llength $sinks] - $tied}] sinks, $unclocked without a clock, $tied tied low,\
+    in mode $mode at $corner"
 
 # Clock pin that launched a path, on the start's own instance
 proc launch_pin {start clock} {

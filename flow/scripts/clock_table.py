@@ -15,7 +15,7 @@ class ReportError(Exception):
 
 
 def read_session(path):
-    session = {"sinks": {}, "limits": {}, "pairs": {}, "crossings": {}, "unclocked": []}
+    session = {"sinks": {}, "limits": {}, "pairs": {}, "crossings": {}, "unclocked": [], "tied": []}
     lines = Path(path).read_text().splitlines()
     if not lines or not lines[0].startswith("session\t"):
         raise ReportError(f"{path}: no session line")
@@ -34,6 +34,8 @@ def read_session(path):
             session["sinks"].setdefault(clock, {})[pin] = (sink_kind, float(value))
         elif kind == "unclocked" and len(fields) == 3:
             session["unclocked"].append(fields[2])
+        elif kind == "tied" and len(fields) == 3:
+            session["tied"].append(fields[2])
         elif kind == "path" and len(fields) == 5:
             session["pairs"].setdefault((fields[1], fields[2]), []).append((fields[3], fields[4]))
         elif kind == "crossing" and len(fields) == 6:
@@ -164,6 +166,10 @@ def write_table(path, sessions, domains, macros_apart, crossings, run, commit, r
          f"{row['worst']:+.1f}", f"``{row['launch']}``", f"``{row['capture']}``", limit_text(row["skew_limit"]),
          row["result"]]
         for row in crossings if row["pairs"]])
+    tied = sorted({len(session["tied"]) for session in sessions})
+    if tied != [0]:
+        lines += [f"Register clock pins tied low, the spare flops', are no sinks: "
+                  f"{' or '.join(str(count) for count in tied)} in each mode and corner.", ""]
     ported = [row for row in crossings if row["ports"]]
     if ported:
         counts = ", ".join(f"{row['ports']} from {row['launch_clock']} to {row['capture_clock']} at {row['corner']}"
