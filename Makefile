@@ -266,11 +266,12 @@ scan-hops:
 # Spare cells of the final layout: their kinds, regions and area, their
 # distance from registers and ports, and their ties, open outputs and places
 # against the placed design. SPARE_REGISTER_DISTANCE and SPARE_PORT_DISTANCE
-# (um), when given, bound the distance to the nearest logic group.
+# (um) bound the distance to the nearest logic group, as the layout notes
+# derive them.
 SPARE_PLACED_ODB ?= $(RESULTS)/3_place.odb
 SPARE_FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
-SPARE_REGISTER_DISTANCE ?=
-SPARE_PORT_DISTANCE ?=
+SPARE_REGISTER_DISTANCE ?= 20
+SPARE_PORT_DISTANCE ?= 32
 SPARE_REPORT_DIR := $(BUILD)/spare_report
 .PHONY: spare-report
 
@@ -308,6 +309,7 @@ own-checks: eco
 	$(MAKE) --no-print-directory scan-sim
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory vt-report
+	$(MAKE) --no-print-directory spare-report
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-check
 

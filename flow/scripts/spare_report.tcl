@@ -108,6 +108,41 @@ foreach bterm [$block getBTerms] {
 }
 set port_count [expr {[llength $ports] / 3}]
 
+# Keep-outs: every macro's halo, and the strip of the slot channel in front
+# of each slot memory's pin edge
+set halo_x [expr {round($::env(MACRO_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_HALO_Y) * $dbu)}]
+set pin_clearance [expr {round($::env(SPARE_PIN_CLEARANCE) * $dbu)}]
+set keep_outs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] - $halo_x}]
+    set x_high [expr {[$box xMax] + $halo_x}]
+    if {[[$inst getMaster] getName] eq $::env(SPARE_PIN_CHANNEL_MACRO)} {
+        if {[$inst getOrient] eq "R0"} {
+            set x_low [expr {$x_low - $pin_clearance}]
+        } else {
+            set x_high [expr {$x_high + $pin_clearance}]
+        }
+    }
+    lappend keep_outs [list [display [$inst getName]] $x_low [expr {[$box yMin] - $halo_y}] $x_high \
+        [expr {[$box yMax] + $halo_y}]]
+}
+
+proc keep_out_of {box} {
+    global keep_outs
+    foreach keep_out $keep_outs {
+        lassign $keep_out macro x_low y_low x_high y_high
+        if {[$box xMin] < $x_high && [$box xMax] > $x_low && [$box yMin] < $y_high && [$box yMax] > $y_low} {
+            return $macro
+        }
+    }
+    return ""
+}
+
 # Spare cells: kind, group, region, place and connections
 set region_names {SW S SE W C E NW N NE}
 foreach region $region_names {
@@ -176,6 +211,10 @@ foreach inst $spare_insts {
     # Placement against the placed database
     if {[def_status $inst] ne "FIXED"} {
         lappend failures "[display $name] is [def_status $inst], not FIXED"
+    }
+    set macro [keep_out_of [$inst getBBox]]
+    if {$macro ne ""} {
+        lappend failures "[display $name] lies in the keep-out of $macro"
     }
     if {![dict exists $placed $name]} {
         lappend failures "[display $name] ([$master getName]) is not in the placed database"
