@@ -27,6 +27,9 @@ export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# TT is read only by the hand-off views. CORNERS leaves it out, so the flow
+# still repairs timing at SS and FF alone.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The kit ships no layout for the register files.
 export GDS_ALLOW_EMPTY = fakeregfile.*
 

@@ -8,6 +8,7 @@ proc load_corner {corner odb} {
     switch $corner {
         slow { set libraries $::env(SLOW_LIB_FILES) }
         fast { set libraries $::env(FAST_LIB_FILES) }
+        typical { set libraries $::env(TYPICAL_LIB_FILES) }
         default { error "load_corner: no corner $corner" }
     }
     foreach library $libraries {
