@@ -398,7 +398,7 @@ ir-split:
 	done
 
 # Hand-off views of the final layout for the chip team, and their checks.
-# Every timing view is written in a session of one corner, since with both
+# Every timing view is written in a session of one corner, since with several
 # loaded the fast view takes the slow corner's clock arrivals.
 include $(TOOLS_DIR)/handoff.mk
 
@@ -406,10 +406,10 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHECK := $(BUILD)/handoff_check
 HANDOFF_MODES := func shift
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow fast typical
 HANDOFF_THREADS := 3
-corner_tag = $(if $(filter slow,$(1)),ss,ff)
-corner_name = $(if $(filter slow,$(1)),SS,FF)
+corner_tag = $(patsubst $(1):%,%,$(filter $(1):%,slow:ss fast:ff typical:tt))
+corner_name = $(patsubst $(1):%,%,$(filter $(1):%,slow:SS fast:FF typical:TT))
 HANDOFF_RUN = $(ECO_ORFS) NUM_CORES=$(HANDOFF_THREADS) run HANDOFF_DIR=$(HANDOFF) \
 	HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb
 
