@@ -169,12 +169,12 @@ Hand-off views
 
 The views of the block come from the final layout (the ECO variant of the
 flow, whose DEF and GDS sign-off reads). ``make handoff`` builds them into
-``build/handoff/`` in about a minute, and ``make handoff-check`` compares
-them with the layout in under a minute. Both targets take the layout as
-they find it, so a rebuilt layout needs only the two commands again. The
-timing views are written in a session of one corner each, because with both
-corners loaded the fast view takes the slow corner's clock arrivals and
-hides hold misses at the top.
+``build/handoff/`` in about 70 s, and ``make handoff-check`` compares
+them with the layout in about a minute. Both targets take the layout as
+they find it, so a rebuilt layout needs only the two commands again. There
+are timing views for SS, TT and FF. Each is written in a session of its own
+corner, because with several corners loaded the fast view takes the slow
+corner's clock arrivals and hides hold misses at the top.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -189,11 +189,13 @@ hides hold misses at the top.
      - abstract with the size, the pins and their layers, the supply pins on
        M9 and the obstructions
      - the routed database
-   * - ``sarawak_tam_func_ss.lib``, ``sarawak_tam_func_ff.lib``
+   * - ``sarawak_tam_func_ss.lib``, ``sarawak_tam_func_tt.lib``,
+       ``sarawak_tam_func_ff.lib``
      - timing model in mode func
      - the routed database and its parasitics, with the hand-off constraints
        of the same corner
-   * - ``sarawak_tam_shift_ss.lib``, ``sarawak_tam_shift_ff.lib``
+   * - ``sarawak_tam_shift_ss.lib``, ``sarawak_tam_shift_tt.lib``,
+       ``sarawak_tam_shift_ff.lib``
      - timing model in mode shift
      - as above
    * - ``sarawak_tam.v``
@@ -205,8 +207,9 @@ hides hold misses at the top.
    * - ``sarawak_tam.spef``
      - parasitics of every net
      - extraction of the routed database with the kit's rules
-   * - ``sarawak_tam_func_ss.sdc``, ``sarawak_tam_func_ff.sdc``,
-       ``sarawak_tam_shift_ss.sdc``, ``sarawak_tam_shift_ff.sdc``
+   * - ``sarawak_tam_func_ss.sdc``, ``sarawak_tam_func_tt.sdc``,
+       ``sarawak_tam_func_ff.sdc``, ``sarawak_tam_shift_ss.sdc``,
+       ``sarawak_tam_shift_tt.sdc``, ``sarawak_tam_shift_ff.sdc``
      - constraints that stand alone, one file for each mode and corner
      - the sign-off constraints and the clock arrivals of the routed
        database, by ``flow/scripts/handoff_sdc.py``
@@ -240,12 +243,18 @@ check does. In mode shift every arc is related to ``scan_clk``.
    * - func SS
      - 276.4 to 338.2
      - 620.1
+   * - func TT
+     - 205.3 to 252.3
+     - 435.8
    * - func FF
      - 165.6 to 203.8
      - 360.7
    * - shift SS
      - 273.6 to 337.7
      - 1,145.4
+   * - shift TT
+     - 203.0 to 251.7
+     - 773.7
    * - shift FF
      - 163.5 to 203.2
      - 575.6
@@ -277,7 +286,7 @@ that arrival in as a number, so they source nothing. An input's ``-max``
 delay is the budget plus the late arrival at that register and its ``-min``
 delay the budget plus the early arrival. Outputs take the early arrival for
 ``-max`` and the late one for ``-min``, with the sign reversed. The arrival
-differs between SS and FF, hence one file for each mode and corner. For
+differs from corner to corner, hence one file for each mode and corner. For
 example, ingress at SS in run M gets ``-max 638.260``, which is the 290 ps budget
 plus the late arrival of 348.260 ps at the reference register.
 
@@ -301,7 +310,7 @@ buffer inside the block. The credit is 23 to 29 ps at the egress outputs and up
 to 44 ps at the others (run M). Run J missed the hand-off constraints at ``eg_valid[7]``
 (-9.6 ps) and ``eg_start`` at SS, so the ECO's repair now works to an egress
 budget 30 ps tighter than the specification's, and the block meets the
-hand-off constraints in both modes at both corners.
+hand-off constraints in both modes at every corner.
 
 .. list-table:: Worst slack on run M's layout, sign-off constraints against
    hand-off constraints (ps, ``make handoff-check``)
@@ -313,30 +322,39 @@ hand-off constraints in both modes at both corners.
    * - func SS
      - 22.9 / 22.9
      - 30.4 / 30.4
+   * - func TT
+     - 154.8 / 129.4
+     - 17.5 / 17.5
    * - func FF
      - 185.3 / 185.3
      - 5.2 / 5.2
    * - shift SS
      - 614.6 / 614.6
      - 21.8 / 21.8
+   * - shift TT
+     - 623.5 / 623.5
+     - 16.7 / 16.7
    * - shift FF
      - 626.6 / 626.6
      - 5.2 / 5.2
 
 The tightest egress outputs with the hand-off constraints are ``eg_valid``
-at +28.5 ps and ``eg_start`` at +31.4 ps (func SS).
+at +28.5 ps and ``eg_start`` at +31.4 ps (func SS). At func TT the inner paths
+have more room than the egress outputs, so the worst setup slack with the
+hand-off constraints is that of ``eg_valid[4]`` (+129.4 ps), which sign-off
+credits with 25.4 ps of shared clock path.
 
 These slacks come from the project's own extraction, so they differ by a few
 ps from sign-off's figures. The block meets the hand-off constraints in both
-modes at both corners.
+modes at every corner.
 
 Parasitics
 ~~~~~~~~~~
 
 The kit's extraction rules hold one model, with no separate minimum or
 maximum corner, so there is one extraction corner and one SPEF. The same
-SPEF serves the SS and FF views, and the timing models and the constraints'
-arrivals are computed from it.
+SPEF serves the SS, TT and FF views, and the timing models and the
+constraints' arrivals are computed from it.
 
 Checks
 ~~~~~~
@@ -379,12 +397,14 @@ Each check was seen to fail on a bad input. A LEF with one pin moved by
 buffer, and a func SS constraint file with the ingress budget 10 ps short
 each failed their check, and the other checks passed. Models written without
 the derate scaling failed at every output in all four model checks, too
-optimistic by 12 to 34 ps.
+optimistic by 12 to 34 ps. At TT they failed the same way, by 16 to 23 ps in
+both modes. With the SS model in place of the func TT model and the shift SS
+constraints in place of the shift TT ones, only those two TT checks failed
+(at 2,802 and 4,833 comparisons).
 
 Not built or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- No typical-corner views. The flow has a slow and a fast corner only.
 - The reset inputs are left out of the model check. Their bound in the
   constraints ignores the clock latency, which a model cannot express, so the
   model gives them a recovery arc against ``clk_fast`` instead.
@@ -400,4 +420,8 @@ Not built or not checked
   of buffers, so the drivers' delay counts for more. The models carry these
   hold arcs, so the top must provide the driver delay that the sign-off
   constraints assume (``BUFx2_ASAP7_75t_R``) or more. With those drivers no
-  input comes within 5 ps of a hold miss.
+  input comes within 5 ps of a hold miss. The model check's flat runs, which
+  time the hand-off constraints without drivers, find the same inputs short
+  at TT and at SS. At TT three inputs miss in mode func (up to 8.5 ps at
+  ``ig_valid[2]``) and four in mode shift (up to 12.0 ps), and at SS three
+  and four (up to 4.6 and 9.4 ps).
