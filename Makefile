@@ -54,8 +54,9 @@ FLOW_INPUTS = $(FLOW_CONFIG) $(FUNC_SDC) $(SHIFT_SDC) $(TOOLS_DIR)/tools.mk
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl post_floorplan.tcl pins.tcl scan_swap.tcl \
 	macros.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl post_global_place.tcl scan_stitch.tcl \
-	spares.tcl report_place.tcl)
-CTS_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,clock_tree.tcl cts.tcl ingress_clock.tcl scan_order.tcl modes.tcl)
+	report_place.tcl)
+CTS_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,clock_tree.tcl cts.tcl ingress_clock.tcl scan_order.tcl modes.tcl \
+	spares.tcl)
 ROUTE_SCRIPTS = $(TOOLS_DIR)/finish_route.tcl $(FLOW_SCRIPTS)/global_route.tcl
 FINAL_SCRIPTS = $(FLOW_SCRIPTS)/final.tcl
 FLOW_SETTINGS = $(FLOW_HOME) $(FLOW_CORES) $(FLOW_TOOL_ARGS)
@@ -268,7 +269,7 @@ scan-hops:
 # against the placed design. SPARE_REGISTER_DISTANCE and SPARE_PORT_DISTANCE
 # (um) bound the distance to the nearest logic group, as the layout notes
 # derive them.
-SPARE_PLACED_ODB ?= $(RESULTS)/3_place.odb
+SPARE_PLACED_ODB ?= $(RESULTS)/4_cts.odb
 SPARE_FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
 SPARE_REGISTER_DISTANCE ?= 20
 SPARE_PORT_DISTANCE ?= 32

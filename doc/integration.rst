@@ -154,6 +154,67 @@ QN), so a chain of odd length inverts its data. The scan inputs and outputs
 have a 2 ns budget against scan_clk. In mode func ``test_mode``,
 ``scan_en``, ``scan_clk`` and ``scan_in`` must be held low.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers hold 2,226 spare cells in 109 logic groups and 31 timing
+groups (200.0 um2, 1.8% of the cell area, run N), so that a change after the
+masks can be made in metal. The layout notes give the kinds, their
+placement, the ties and the reasons. Each logic group holds two inverters,
+a BUFx2 and a BUFx6f, two NAND2 and two NOR2, an AOI21, an OAI21, an XOR2,
+an XNOR2, an AO22 (a 2:1 mux with one of the inverters), a plain flop and
+one of each delay cell HB1 to HB4. A timing group holds a BUFx2, an HB1, an
+HB2 and an HB4. Every spare is RVT, and every input is tied low by the
+group's own TIELOx1.
+
+.. list-table:: Spare groups by region of the core, run N
+   :header-rows: 1
+
+   * - Region
+     - Logic groups
+     - Timing groups
+     - Spare cells
+   * - NW, N, NE
+     - 12, 14, 11
+     - 9, 0, 0
+     - 282, 251, 215
+   * - W, C, E
+     - 8, 16, 12
+     - 8, 0, 0
+     - 192, 295, 237
+   * - SW, S, SE
+     - 8, 16, 12
+     - 8, 3, 3
+     - 192, 313, 249
+
+Every register has a logic group within 19.7 um and every port within
+31.3 um (``make spare-report``, which also names the nearest spare of each
+kind).
+
+A metal-only change keeps every cell, filler and tap where it is and changes
+only signal wiring on M2 to M7 and the vias V1 to V6. The base layers, M1
+(the cells' own pins and rails) and the power grid on M1, M2 and M5 to M9
+stay as they are. A change runs as a scripted stage on the release's final
+database, in a flow variant of its own, so that the release's database
+stays:
+
+1. Choose the spares for each new gate or delay from the groups nearest the
+   change, within 20 um where the timing is tight.
+2. Take dont_touch off the spares and tie nets that the change edits.
+   Disconnect each input that it uses from the group's tie net, and connect
+   the inputs and the output to the change's nets. A spare flop's clock goes
+   to a leaf net of its domain near the flop. No cell is added, removed,
+   moved or resized.
+3. Route only the touched nets: global route in incremental mode around the
+   edits, the touched nets' wires destroyed, then detailed route.
+4. Sign off with the release's limits and a frozen check whose start is the
+   release's final database, keeping the base layers, ports, pins, their
+   order and the outline (and the logic, for a timing change), and prove the
+   changed netlist equal to the release's.
+
+The first such change planned is the hold repair of the ten inputs that miss
+hold without the assumed drivers (known weaknesses).
+
 Known weaknesses
 ----------------
 

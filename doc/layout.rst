@@ -235,6 +235,232 @@ and overflowed M6 over it. The west column stands at the core's edge, so its
 write ports need no region. The ECO's marker step is kept as a guard and
 reports how many nets it routed again.
 
+Spare cells
+-----------
+
+The block carries spare cells in its base layers, so that a change found
+after the masks are made (a logic fix, or a hold or setup repair that the
+top's timing asks for) costs only metal and via layers, not a new mask set
+for each of the three instances on the switch. The spares serve no function
+until a change connects them. The integration notes say how a metal-only
+change uses them.
+
+Kinds
+~~~~~
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Kind
+     - Kit cell
+     - Logic group
+     - Timing group
+   * - inverter
+     - INVx1_ASAP7_75t_R
+     - 2
+     -
+   * - buffer
+     - BUFx2_ASAP7_75t_R, BUFx6f_ASAP7_75t_R
+     - 1, 1
+     - 1, 0
+   * - NAND2, NOR2
+     - NAND2xp5_ASAP7_75t_R, NOR2xp33_ASAP7_75t_R
+     - 2, 2
+     -
+   * - AOI and OAI
+     - AOI21xp5_ASAP7_75t_R, OAI21xp5_ASAP7_75t_R
+     - 1, 1
+     -
+   * - XOR, XNOR
+     - XOR2xp5_ASAP7_75t_R, XNOR2xp5_ASAP7_75t_R
+     - 1, 1
+     -
+   * - 2:1 mux (AND-OR)
+     - AO22x1_ASAP7_75t_R
+     - 1
+     -
+   * - flop
+     - DFFHQNx1_ASAP7_75t_R
+     - 1
+     -
+   * - delay
+     - HB1xp67_ASAP7_75t_R to HB4xp67_ASAP7_75t_R
+     - 1 each
+     - HB1, HB2 and HB4
+   * - tie
+     - TIELOx1_ASAP7_75t_R
+     - 1
+     - 1
+   * - area
+     -
+     - 1.73 um2
+     - 0.35 um2
+
+Every spare is RVT, the flavour of 93% of the block's cells, so the spares
+add nothing to the SLVT share (0%) and leak as little as the kit allows. The
+kit has no mux cell, so a 2:1 mux is the AO22 with one of the group's
+inverters on its select. The flop is the plain twin of the registers'
+SDFHx1, not a scan flop. A register added after the masks cannot join a
+chain without new test patterns, so a scan mux would never serve, and the
+plain flop is 20% narrower. A hold repair after the masks can only take its
+delay from spares, so every group holds delay cells. HB1 to HB4 give 15, 22,
+29 and 38 ps at FF (rising, 10 ps slew, 0.72 fF) and about twice that at SS,
+where they cost setup. The first planned use needs up to 12.4 ps plus the
+5 ps hold margin at each of ten inputs, which one HB2 or HB3 gives.
+
+Count and grouping
+~~~~~~~~~~~~~~~~~~
+
+A logic group stands at the middle of each square of a 15 um grid over the
+core. In the west band (50 um from the core's west edge, which holds both
+slot-memory columns and their channel) and the south band (20 um), a timing
+group stands at each corner between four logic groups, which doubles the
+density there. The input capture registers of those edges, and the drivers
+of the ten inputs that the first use serves, lie in these bands or on their
+way to the crossbar. A centre that falls into a keep-out moves up to half a
+pitch to the nearest free site. Deeper inside a macro it gets no group (22
+centres in run N). Run N has 109 logic and 31 timing groups, 2,226 cells and
+200.0 um2 of spares.
+
+.. list-table:: Spares in run N (``make spare-report``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - spare cells, logic and timing groups
+     - 2,226 (109 logic, 31 timing)
+   * - spare area, share of the standard-cell area
+     - 200.0 um2, 1.82%
+   * - core utilization without and with the spares
+     - 61.95%, 62.68%
+   * - registers to the nearest logic group (median, worst)
+     - 7.2 um, 19.7 um
+   * - ports to the nearest logic group (median, worst)
+     - 18.1 um, 31.3 um
+
+Blocks of this kind commonly carry 1 to 3% of their cell area as spares. The
+pitch, not a share, sets the count here, because what a change costs is the
+route to the nearest spare. At 1.8% each region of the core holds a few
+groups' worth of every kind, enough for the hold repair of the ten inputs and
+for a logic fix of some tens of gates.
+
+Placement
+~~~~~~~~~
+
+The spares go in at the end of the clock-tree stage
+(``flow/scripts/spares.tcl``), once the tree and its first repair are
+placed, into the sites that the legal placement leaves free. Every cell
+placed before them thus stays where it would be without them. Each spare
+takes the free site nearest its group's centre, the widest first, and the
+spares are fixed, so that no later stage moves them. A first try placed
+them right after detailed placement. The tree builder then built another
+tree around the fixed cells (390 buffers where run M had 416), and
+clk_fast's skew at SS came to 64.0 ps, over its 60 ps limit (41.0 ps in run
+M). They keep out of
+the macro halos and out of a strip of the slot channel 5 um deep in front of
+each slot memory's pin edge, beyond its halo. The pin wires run there, and
+so do most of the drivers of the macro inputs (in run M the median driver
+stood 1.7 um from the pin edge, and 90% within 9.7 um). The middle of the
+channel, about 8 um wide, takes spares, because the ingress write registers
+sit there. The write-port regions of the east column stay free too.
+
+The pitch follows from what a metal-only route costs. On M2 to M4 a route
+costs about 0.18 fF and 34 ohm a micron (the platform's wire values). Going
+20 um out to a spare and 20 um back adds 7 fF, which slows a BUFx2 driver by
+about 23 ps at SS (3.3 ps/fF), with 1 ps of wire delay on top. That is under
+4% of the clk_fast period, so every register must have a logic group within
+20 um (Manhattan, centre to centre). A grid of 15 um puts the middle of any
+square 15 um from the nearest centre, which leaves room for the centres that
+move out of keep-outs. The ports along the west and north edges stand beside
+the slot-memory column and the north macro row, up to 31 um from the nearest
+free site outside their keep-outs, so ports are held to 32 um.
+
+Connection
+~~~~~~~~~~
+
+Each group's TIELOx1 drives one net, ``spare_<group>_tie_lo``, which ties
+every input of the group's spares, the flop's clock and data included. The
+outputs are left open. Cells and tie nets are dont_touch, so repair, buffer
+removal and sizing leave them alone and no tie net gets a buffer. The spares
+stay out of the scan chains, which are stitched before they exist, and out
+of the hold and setup repair, which skips dont_touch cells and finds no path
+through a tied input or an open output.
+
+The spare flops are not on the clock tree, and their clock pin is tied low
+like their other inputs. A change that uses one connects its clock to a leaf
+net of the domain it needs (clk_fast, clk_div2 or clk_div4) near the flop,
+in metal. On the tree the flops would have been sinks of one domain, chosen
+before any change is known, and a dont_touch flop on the tree stops the tree
+builder. Their clock pins would also have taken about 0.3 mW at the bench
+workload, 109 flops at sign-off's mean clocked power per flop. The clock
+report lists tied clock pins apart, so they are neither sinks nor misses.
+
+Spare names carry their group and their kind, and the group its type (``l``
+for logic, ``t`` for timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance or net
+     - Example
+   * - spare cell, ``spare_<group>_<cell>_<index>``
+     - ``spare_l012_nand2xp5_0``
+   * - tie cell, ``spare_<group>_tie``
+     - ``spare_l012_tie``
+   * - tie net, ``spare_<group>_tie_lo``
+     - ``spare_l012_tie_lo``
+
+Spare report
+~~~~~~~~~~~~
+
+``make spare-report`` reads the placed and the final database
+(``SPARE_PLACED_ODB`` and ``SPARE_FINAL_ODB``, by default the placement's and
+the ECO's) and writes ``build/spare_report/spare_report.rst`` in about a
+second. It counts the spares by kind (the kit cell without its drive and
+flavour, so that BUFx2 and BUFx6f are both BUF) and by ninth of the core (SW
+to NE), and gives their area against the standard-cell area (without
+fillers, taps and macros) and the core's utilization with and without them.
+For every register (every sequential cell but the spares) and every port
+(the centre of its pin shapes) it gives the Manhattan distance to the
+nearest spare of each kind and to the nearest group of each type (the mean
+of its cells' centres), with the median, the 90th and 99th percentiles and
+the worst, named. It runs within the own checks, and fails on any of the
+following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - tied inputs
+     - a spare input has no net, or its net has any driver but one tie cell
+       output (a port counts as a driver)
+   * - open outputs
+     - the net of a spare output reaches another pin or a port
+   * - places
+     - a spare of the placed database is missing from the final one, or has
+       another cell, location or orientation there, or a spare of the final
+       database is not in the placed one
+   * - status
+     - a spare is not FIXED in the final database
+   * - keep-outs
+     - a spare lies in a macro halo or in a slot memory's pin strip
+   * - reach
+     - a register lies further than ``SPARE_REGISTER_DISTANCE`` (20 um) from
+       the nearest logic group, or a port further than
+       ``SPARE_PORT_DISTANCE`` (32 um)
+   * - inputs
+     - a database cannot be read or holds no spare, the final one holds no
+       register or a port without a pin shape, or a spare has no group in its
+       name or is no kit cell
+
+Each failure was seen once on a bad input: an input left untied, an output
+given a load, a spare moved by one site, resized, deleted or set to PLACED,
+an input driven by a flop, a spare moved into S4's pin strip, a limit set
+below the worst register, and a layout without spares. The first run on a
+layout with spares found all 109 flop clock pins open, since the placement
+script had tied only pins of type SIGNAL, and that script was mended.
+
 Hold repair
 -----------
 
@@ -321,75 +547,3 @@ when a target is missed.
 The utilization tolerance of 2 points is about what buffering and repair move
 the placed area from one netlist to the next, so a larger miss means that the
 growth allowance needs a new figure.
-
-Spare cells
------------
-
-Spare cells let a later logic or timing change be made in metal alone. They
-are placed in groups after detailed placement, at legal sites, and stay FIXED
-from there to the final layout. A logic group holds one INVx1, BUFx2, BUFx6f,
-NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5, XOR2xp5, XNOR2xp5, AO22x1 and
-DFFHQNx1 each and the delay cells HB1xp67 to HB4xp67, all RVT. A timing group
-holds buffers and delay cells. Each group has one TIELOx1, whose net ties
-every input of the group's spares, the flop's clock and data included, and
-the outputs are left open. The names carry the group, ``l`` and a number for
-a logic group and ``t`` for a timing group:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Instance or net
-     - Example
-   * - spare cell, ``spare_<group>_<kind><index>``
-     - ``spare_l012_nand2_0``
-   * - tie cell, ``spare_<group>_tie``
-     - ``spare_l012_tie``
-   * - tie net, ``spare_<group>_tie_lo``
-     - ``spare_l012_tie_lo``
-
-``make spare-report`` reads the placed and the final database
-(``SPARE_PLACED_ODB`` and ``SPARE_FINAL_ODB``, the placement's and the ECO's
-unless given) and writes ``build/spare_report/spare_report.rst``. Each spare's
-group is taken from its name, and its kind from its cell without the drive
-strength and threshold, so NAND2xp5_ASAP7_75t_R is a NAND2 and BUFx2 and
-BUFx6f are both BUF. The report counts the spares by kind and by ninth of the
-core (SW to NE), counts the groups of each type, and compares the spare area
-with the standard-cell area, in which fillers, taps and macros are not
-counted. It also gives the core's utilization with and without the spares,
-counting every cell but the fillers as the floorplan check does.
-
-For every register and every port, the report measures the Manhattan distance
-to the nearest spare of each kind and to the nearest group of each type,
-centre to centre, and lists the median, the 90th and 99th percentiles and the
-worst with its name. Registers are all sequential cells except the spares
-(flops, lockup latches and the two clock gates). A port is measured from the
-centre of its pin shapes, and a group from the mean of its cells' centres.
-
-The check fails on any of the following, and the report lists every case.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Fails when
-   * - tied inputs
-     - a spare input has no net, or its net has any driver besides a single
-       tie cell output (a port counts as a driver)
-   * - open outputs
-     - the net of a spare output reaches another pin or a port
-   * - places
-     - a spare of the placed database is missing from the final one or has
-       another cell, location or orientation there, or a spare of the final
-       database is not in the placed one
-   * - status
-     - a spare is not FIXED in the final database
-   * - reach
-     - a register lies further from the nearest logic group than
-       ``SPARE_REGISTER_DISTANCE`` (um), or a port further than
-       ``SPARE_PORT_DISTANCE``, where these are given
-   * - inputs
-     - a database cannot be read or holds no spare, the final one holds no
-       register or a port without a pin shape, or a spare has no group in its
-       name or is no kit cell
-
-The report takes about a second on the full design.

@@ -75,12 +75,13 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 
 # Spare cells
-# Groups of spare cells go into free sites of the legal placement and are
-# fixed there, so that a change after the base layers costs metal only. A
-# logic group stands at the middle of each square of the grid, and a timing
-# group at the corners between them in the west and south bands, which
-# double the density there. The layout notes derive the pitch and the mix.
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+# Groups of spare cells go into the sites that the placement, the clock tree
+# and its repair leave free, at the end of the tree stage (POST_CTS_TCL), and
+# are fixed there, so that a change after the base layers costs metal only.
+# A logic group stands at the middle of each square of the grid, and a
+# timing group at the corners between them in the west and south bands,
+# which double the density there. The layout notes derive the pitch and the
+# mix.
 export SPARE_PITCH = 15
 export SPARE_WEST_BAND = 50
 export SPARE_SOUTH_BAND = 20

@@ -236,3 +236,10 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Spare cells
+# They take the sites that the tree and its repair leave free. Fixed cells
+# in the placement gave the tree builder another tree, whose skew broke the
+# limit.
+source [file dirname [info script]]/spares.tcl
+check_placement -verbose
