@@ -220,8 +220,8 @@ Known weaknesses
 
 - Timing that touches the register files rests on their typical-only
   Liberty and on their empty layout, so it is an estimate.
-- Without the input drivers that the constraints assume, ten inputs miss
-  hold at FF, by up to 12.4 ps (see the hand-off section).
+- Without the input drivers that the constraints assume, twelve inputs miss
+  hold at FF, by up to 10.2 ps (see the hand-off section).
 - The bench does not exercise mode shift (the scan shift simulation does), and
   the verification page lists one mutant that survives with the reason.
 
@@ -472,17 +472,19 @@ Not built or not checked
 - The hand-off constraints are not committed, since their numbers follow each
   layout. They are rebuilt with the other views.
 - Without the input drivers, the routed block misses hold at FF in mode func
-  at 10 inputs, by up to 12.4 ps (``ig_valid[2]``; four ``ig_valid``, three
-  ``ig_start``, two ``cfg_rx_data`` bits and ``div_sync``), read with the
-  hand-off parasitics and the sign-off constraints less their
-  ``set_driving_cell`` line, in run M. The same reading of run K found two
-  misses, up to 5.5 ps at ``cfg_rx_data[22]``. The ingress registers are now
-  clocked earlier and their inputs get one delay cell where they had a chain
-  of buffers, so the drivers' delay counts for more. The models carry these
-  hold arcs, so the top must provide the driver delay that the sign-off
-  constraints assume (``BUFx2_ASAP7_75t_R``) or more. With those drivers no
-  input comes within 5 ps of a hold miss. The model check's flat runs, which
-  time the hand-off constraints without drivers, find the same inputs short
-  at TT and at SS. At TT three inputs miss in mode func (up to 8.5 ps at
-  ``ig_valid[2]``) and four in mode shift (up to 12.0 ps), and at SS three
-  and four (up to 4.6 and 9.4 ps).
+  at 12 inputs, by up to 10.2 ps (``ig_valid[2]``; five ``ig_valid``, three
+  ``ig_start``, two ``cfg_rx_data`` bits, ``div_sync``, and ``ig_data[117]``
+  by less than 0.1 ps), read with the hand-off parasitics and the sign-off
+  constraints less their ``set_driving_cell`` line, in run N. The same
+  reading gave 10 inputs up to 12.4 ps in run M and two, up to 5.5 ps at
+  ``cfg_rx_data[22]``, in run K. The ingress registers are clocked early and
+  their inputs get one delay cell where they had a chain of buffers, so the
+  drivers' delay counts for more. The models carry these hold arcs, so the
+  top must provide the driver delay that the sign-off constraints assume
+  (``BUFx2_ASAP7_75t_R``) or more. With those drivers no input comes within
+  5 ps of a hold miss. The model check's flat runs, which time the hand-off
+  constraints without drivers, find inputs short at TT and at SS too. In run
+  N, at TT three inputs miss in mode func (up to 5.5 ps at ``ig_valid[2]``)
+  and eight in mode shift (up to 9.0 ps), and at SS three and six (up to 2.7
+  and 6.2 ps). The spare cells are placed so that a metal-only change can
+  add the missing delay.

@@ -208,5 +208,5 @@ conflicting tap-map row at the decoder, which no port can create.
 Timing that touches the register files rests on their typical-only Liberty,
 which the constraints derate twice as much as the cells, and on their empty
 layout, so it is an estimate. Without the input drivers that the constraints
-assume, ten inputs miss hold at FF by up to 12.4 ps (the integration notes
+assume, twelve inputs miss hold at FF by up to 10.2 ps (the integration notes
 give the figures).
