@@ -391,9 +391,10 @@ like their other inputs. A change that uses one connects its clock to a leaf
 net of the domain it needs (clk_fast, clk_div2 or clk_div4) near the flop,
 in metal. On the tree the flops would have been sinks of one domain, chosen
 before any change is known, and a dont_touch flop on the tree stops the tree
-builder. Their clock pins would also have taken about 0.3 mW at the bench
-workload, 109 flops at sign-off's mean clocked power per flop. The clock
-report lists tied clock pins apart, so they are neither sinks nor misses.
+builder. Clock power is the smaller reason: on the tree the 109 flops would
+have taken about 0.2 mW at the bench workload, at sign-off's mean of 2.1 uW
+for each of the block's registers in run N. The clock report lists tied
+clock pins apart, so they are neither sinks nor misses.
 
 Spare names carry their group and their kind, and the group its type (``l``
 for logic, ``t`` for timing):

@@ -179,3 +179,27 @@ the standard-cell area.
      - 0
      - 10,799
      - ``010-hold-recovery.rst``
+   * - N trials
+     - 3dd5a44
+     - spare cells placed right after detailed placement (clk_fast skew
+       64.0 ps at SS, another tree); spare flop clocks left open (clock
+       report failed); keep-out strips at every macro and wider moves out of
+       keep-outs, judged at placement by the distance to the nearest group
+     - +18.5 (flow)
+     - 0
+     - +5.2 (flow)
+     -
+     - 0
+     -
+     - ``011-spare-cells.rst``
+   * - N
+     - 3dd5a44
+     - 140 spare groups placed at the end of the tree stage; whole ``make
+       signoff`` from a clean clone and the release run (release 1.2)
+     - +22.3
+     - 0
+     - +3.0
+     - 94 over adjusted capacity
+     - 0
+     - 10,995
+     - ``011-spare-cells.rst``
