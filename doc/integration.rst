@@ -3,8 +3,8 @@ Integration notes
 
 These notes are for the chip team that places three Sarawak-TAM instances, one
 per switching section. Ports and packets are in the interface specification,
-behaviour in the Sarawak-TAM specification. Figures come from run M of the run
-table, the clean-clone sign-off of the final layout (release 1.1), unless a
+behaviour in the Sarawak-TAM specification. Figures come from run N of the run
+table, the clean-clone sign-off of the final layout (release 1.2), unless a
 line names another run.
 
 Outline and pins
@@ -70,35 +70,35 @@ clk_div2 and clk_div4 are made inside and leave only as the timing of the
 north and south ports. The clock page gives the whole table per domain and
 crossing. The insertion that the neighbours must match is that of clk_fast.
 
-.. list-table:: Clock insertion from the pin, run M (ps)
+.. list-table:: Clock insertion from the pin, run N (ps)
    :header-rows: 1
 
    * - Clock
      - SS min / mean / max
      - FF min / mean / max
    * - clk_fast
-     - 292.3 / 321.3 / 333.3
-     - 172.8 / 190.1 / 200.4
+     - 291.8 / 320.7 / 334.3
+     - 172.0 / 189.8 / 201.3
    * - clk_div2
-     - 299.8 / 312.6 / 319.1
-     - 178.2 / 183.8 / 192.2
+     - 299.5 / 312.2 / 318.8
+     - 177.5 / 183.5 / 191.9
    * - clk_div4
-     - 311.7 / 314.6 / 324.0
-     - 177.4 / 180.6 / 187.5
+     - 311.8 / 314.6 / 323.8
+     - 177.3 / 180.5 / 187.7
    * - scan_clk (mode shift)
-     - 290.4 / 317.0 / 331.4
-     - 171.4 / 186.9 / 199.0
+     - 289.9 / 316.4 / 332.4
+     - 170.6 / 186.5 / 199.8
 
 The register files are clocked up to 29 ps ahead of the flops (clk_fast's
-minimum above is a macro clock pin), which their 50 ps of hold asks for. The
-512 ingress capture registers are clocked up to 28 ps ahead of the mean at SS
-(14 ps at FF), within sign-off's window of 5% of the period for registers on
-port paths. The ingress budgets count from the mean, so the hand-off
-constraints and models already hold this lead, and the ingress neighbour's
-outputs must meet them. The
-ingress and egress neighbours build their trees to the same insertion, so the
-top should balance its clk_fast branch to each instance to within the skew
-that those interfaces allow.
+minimum above is a macro clock pin at FF and an ingress capture register at
+SS), which their 50 ps of hold asks for. The 512 ingress capture registers are
+clocked up to 28 ps ahead of the mean at SS (16 ps at FF), within sign-off's
+window of 5% of the period for registers on port paths. The ingress budgets
+count from the mean, so the hand-off constraints and models already hold this
+lead, and the ingress neighbour's outputs must meet them. The ingress and
+egress neighbours build their trees to the same insertion, so the top should
+balance its clk_fast branch to each instance to within the skew that those
+interfaces allow.
 
 Reset and sync sequence
 -----------------------
@@ -138,7 +138,7 @@ each, rows at y = 19.9, 69.9, 119.9 and 169.9 um). Each pad feeds every M9
 strap of its rail under it. With 2.2 mW for each slot memory and 1.0 mW for
 each 64 x 64 macro, as the requirements state, on top of the fakeregfile
 Liberty's own clock-pin power (about 8.4 mW a macro), sign-off's static drop
-is 2.36% on VDD and 2.50% on VSS at the bench workload's 298 mW (TT). The
+is 2.36% on VDD and 2.49% on VSS at the bench workload's 296.95 mW (TT). The
 block's drop thus takes 2.5 of the 3% per rail, and the chip's grid and bumps
 must stay within the rest. The feed points are in
 ``signoff/power_sources.toml``.
@@ -295,30 +295,30 @@ clk_div4, for example with clocks of the divided waveform on the block's
 ``clk_fast`` pin and the paths between different clocks cut, as the model
 check does. In mode shift every arc is related to ``scan_clk``.
 
-.. list-table:: Clock pins in the models of run M, at an ideal clock edge (ps)
+.. list-table:: Clock pins in the models of run N, at an ideal clock edge (ps)
    :header-rows: 1
 
    * - Model
      - Insertion, earliest to latest register
      - Minimum period
    * - func SS
-     - 276.4 to 338.2
-     - 620.1
+     - 275.8 to 339.2
+     - 624.3
    * - func TT
-     - 205.3 to 252.3
-     - 435.8
+     - 204.9 to 253.2
+     - 433.4
    * - func FF
-     - 165.6 to 203.8
-     - 360.7
+     - 165.1 to 204.6
+     - 358.1
    * - shift SS
-     - 273.6 to 337.7
-     - 1,145.4
+     - 273.1 to 338.7
+     - 1,141.8
    * - shift TT
-     - 203.0 to 251.7
-     - 773.7
+     - 202.6 to 252.7
+     - 770.9
    * - shift FF
-     - 163.5 to 203.2
-     - 575.6
+     - 163.0 to 204.0
+     - 573.8
 
 Each clock-to-output arc comes twice. The plain group holds the late delays
 and the group with ``sdf_cond : "1'b1"`` the early ones, so a timer that takes
@@ -348,8 +348,8 @@ delay is the budget plus the late arrival at that register and its ``-min``
 delay the budget plus the early arrival. Outputs take the early arrival for
 ``-max`` and the late one for ``-min``, with the sign reversed. The arrival
 differs from corner to corner, hence one file for each mode and corner. For
-example, ingress at SS in run M gets ``-max 638.260``, which is the 290 ps budget
-plus the late arrival of 348.260 ps at the reference register.
+example, ingress at SS in run N gets ``-max 638.413``, which is the 290 ps budget
+plus the late arrival of 348.413 ps at the reference register.
 
 clk_div2 and clk_div4 are made inside the block, and a port delay against a
 generated clock would count the clock's latency up to its gate a second
@@ -367,13 +367,13 @@ The hand-off constraints are stricter than sign-off's at the outputs. With a
 reference register, sign-off credits an output path with the clock buffers
 that its launching register shares with the reference register. The top gets
 no such credit, because the register that captures the output there shares no
-buffer inside the block. The credit is 23 to 29 ps at the egress outputs and up
-to 44 ps at the others (run M). Run J missed the hand-off constraints at ``eg_valid[7]``
-(-9.6 ps) and ``eg_start`` at SS, so the ECO's repair now works to an egress
-budget 30 ps tighter than the specification's, and the block meets the
-hand-off constraints in both modes at every corner.
+buffer inside the block. The credit is 23 to 44 ps at the egress outputs as
+at the others (func SS). Run J missed the hand-off constraints at
+``eg_valid[7]`` (-9.6 ps) and ``eg_start`` at SS, so the ECO's repair now works
+to an egress budget 30 ps tighter than the specification's, and the block
+meets the hand-off constraints in both modes at every corner.
 
-.. list-table:: Worst slack on run M's layout, sign-off constraints against
+.. list-table:: Worst slack on run N's layout, sign-off constraints against
    hand-off constraints (ps, ``make handoff-check``)
    :header-rows: 1
 
@@ -381,29 +381,30 @@ hand-off constraints in both modes at every corner.
      - Setup
      - Hold
    * - func SS
-     - 22.9 / 22.9
-     - 30.4 / 30.4
+     - 18.7 / 16.1
+     - 32.3 / 32.3
    * - func TT
-     - 154.8 / 129.4
-     - 17.5 / 17.5
+     - 140.1 / 123.2
+     - 17.3 / 17.3
    * - func FF
-     - 185.3 / 185.3
+     - 185.7 / 184.1
      - 5.2 / 5.2
    * - shift SS
-     - 614.6 / 614.6
-     - 21.8 / 21.8
+     - 614.1 / 614.1
+     - 20.5 / 20.5
    * - shift TT
-     - 623.5 / 623.5
-     - 16.7 / 16.7
+     - 623.2 / 623.2
+     - 16.3 / 16.3
    * - shift FF
-     - 626.6 / 626.6
-     - 5.2 / 5.2
+     - 626.5 / 626.5
+     - 5.1 / 5.1
 
-The tightest egress outputs with the hand-off constraints are ``eg_valid``
-at +28.5 ps and ``eg_start`` at +31.4 ps (func SS). At func TT the inner paths
-have more room than the egress outputs, so the worst setup slack with the
-hand-off constraints is that of ``eg_valid[4]`` (+129.4 ps), which sign-off
-credits with 25.4 ps of shared clock path.
+The tightest egress outputs with the hand-off constraints are ``eg_start``
+at +16.1 ps and ``eg_valid`` at +22.2 ps (func SS). In mode func the inner
+paths have more room than the egress outputs at every corner, so the worst
+setup slack with the hand-off constraints is that of ``eg_start[2]`` (SS
++16.1 ps, TT +123.2 ps, FF +184.1 ps), which sign-off credits with 23.3, 16.8
+and 20.1 ps of shared clock path.
 
 These slacks come from the project's own extraction, so they differ by a few
 ps from sign-off's figures. The block meets the hand-off constraints in both
