@@ -33,7 +33,7 @@ flops) two buffers below the root mux and the gate of the small clk_div4 tree
 (178 flops) one buffer deeper. With about three and two buffers below the
 gates, both divided trees land within a few picoseconds of clk_fast's mean,
 as the table below shows. Seen from the pin at SS, the clk_div2 gate
-output switches about 170 ps after the pin and the clk_div4 gate output about
+output switches about 160 ps after the pin and the clk_div4 gate output about
 230 ps after it.
 
 The 24 register files have 48 clock pins, and their inputs need 50 ps of hold
@@ -46,7 +46,7 @@ pins. The branch skips a leaf stage, so the macro is clocked ahead of the
 flops that launch into it. The driver's cell (BUFx2 to BUFx6f) is chosen at
 that point so that the macro lands as early as possible but no more than 45 ps
 before the latest register at SS, which keeps the domain's skew, macros
-included, under 60 ps. The table shows the macro pins apart: in run M they
+included, under 60 ps. The table shows the macro pins apart: in run N they
 arrive 19 ps before the registers' mean at SS and 12 ps before it at FF. Run
 record 007 gives the hold cells that this saved.
 
@@ -94,10 +94,10 @@ folder.
 
 .. include:: clock_table.rst
 
-The worst crossing in run M is 24.1 ps at SS, from the clk_div2 lockup latch
+The worst crossing in run N is 24.2 ps at SS, from the clk_div2 lockup latch
 at the end of scan chain 15 into the clk_div4 reset synchronizer, well inside
 the 60 ps cap. scan_clk has no insertion cap, and its skew over all 16,112
-sinks is the same 41 ps as clk_fast's, which the early ingress and macro
+sinks is the same 42.5 ps as clk_fast's, which the early ingress and macro
 branches set (run K, before the ingress branches: 28 ps).
 
 Dividers
@@ -137,7 +137,7 @@ power-on, at each of the four phase offsets outside reset, with a single
 domain in reset, and as direct loads under all three resets. It then checks
 mode shift and the ticks for the clk_fast logic.
 
-``make divider-netlist-sim`` runs run M's routed netlist, the whole block
+``make divider-netlist-sim`` runs run N's routed netlist, the whole block
 driven from its pins, for 410 clk_fast cycles at SS and again at FF. The
 delays come from SDF written from the routed database with the same
 extraction as the clock table, using the mean of early and late delays. The
@@ -148,7 +148,7 @@ sync pulses: a load at power-on, a pause from each of the four offsets, and
 loads from the three other offsets. Inputs change a quarter period after the
 watched clk_fast edge. Both benches pass.
 
-.. list-table:: Divider simulations of run M, shortest levels and worst rising-edge offset (ps)
+.. list-table:: Divider simulations of run N, shortest levels and worst rising-edge offset (ps)
    :header-rows: 1
 
    * - Run
@@ -163,9 +163,9 @@ watched clk_fast edge. Both benches pass.
      - 0.0 / 0.0
    * - netlist, SS
      - flops
-     - 319.2 / 966.8
-     - 324.0 / 2,248.0
-     - 8.7 / 6.7
+     - 319.9 / 966.1
+     - 324.7 / 2,247.3
+     - 8.2 / 5.6
    * - netlist, SS
      - gate outputs
      - 316.3 / 969.7
@@ -173,12 +173,12 @@ watched clk_fast edge. Both benches pass.
      - not judged
    * - netlist, FF
      - flops
-     - 319.7 / 966.3
-     - 318.8 / 2,253.2
-     - 6.6 / 9.8
+     - 319.0 / 967.0
+     - 319.0 / 2,253.0
+     - 6.3 / 9.2
    * - netlist, FF
      - gate outputs
-     - 316.3 / 969.7
+     - 316.2 / 969.8
      - 317.8 / 2,254.2
      - not judged
 
@@ -196,15 +196,15 @@ prints, in part:
    sink: sync first sampled at edge 194 (load, offset 1), both clocks rose at edge 202
    sink: sync first sampled at edge 264 (load, offset 2), both clocks rose at edge 272
    sink: sync first sampled at edge 335 (load, offset 3), both clocks rose at edge 343
-   FIGURE delay_from_port_ps clk_fast_sink 320.2 clk_div2_gate 163.1 clk_div2_sink 311.5 clk_div4_gate 227.6 clk_div4_sink 313.5
-   FIGURE clk_div2 sink rising_edges 183 high_min_ps 319.2 high_max_ps 319.2 low_min_ps 966.8 align_worst_ps 8.7
-   FIGURE clk_div4 sink rising_edges 90 high_min_ps 324.0 high_max_ps 324.0 low_min_ps 2248.0 align_worst_ps 6.7
+   FIGURE delay_from_port_ps clk_fast_sink 319.1 clk_div2_gate 162.7 clk_div2_sink 310.9 clk_div4_gate 227.5 clk_div4_sink 313.5
+   FIGURE clk_div2 sink rising_edges 183 high_min_ps 319.9 high_max_ps 319.9 low_min_ps 966.1 align_worst_ps 8.2
+   FIGURE clk_div4 sink rising_edges 90 high_min_ps 324.7 high_max_ps 324.7 low_min_ps 2247.3 align_worst_ps 5.6
    DIVIDER PASS
 
 .. figure:: ../runs/pictures/divider_netlist.png
    :width: 640
 
-   Run M's routed netlist at SS around the fourth sync pulse, which finds the
+   Run N's routed netlist at SS around the fourth sync pulse, which finds the
    counter three cycles ahead. Both divided clocks pause and rise again with
    clk_fast at its flop (dotted lines) at edge 145. Drawn by ``make
    divider-picture`` from the simulation's VCD.
