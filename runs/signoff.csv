@@ -2,16 +2,16 @@ name,figure,value
 sarawak_tam,bench_cycles,8152
 sarawak_tam,bench_egress_latency_cycles,4
 sarawak_tam,bench_tap_lane_gbps,99.53
-sarawak_tam,cell_area_um2,10799.1
+sarawak_tam,cell_area_um2,10994.7
 sarawak_tam,core_area_um2,27355
 sarawak_tam,die_area_um2,28812
 sarawak_tam,excepted_endpoints,40
 sarawak_tam,exceptions,11
-sarawak_tam,hold_slack_ns,0.003182
+sarawak_tam,hold_slack_ns,0.003045
 sarawak_tam,max_delays_ns,0.643
 sarawak_tam,period_ns,0.643
-sarawak_tam,power_mw,296.96
-sarawak_tam,setup_slack_ns,0.030033
+sarawak_tam,power_mw,296.954
+sarawak_tam,setup_slack_ns,0.02233
 sarawak_tam,synth_cells,59010
 sarawak_tam,timed_endpoints,69966
-sarawak_tam,wire_length_um,561620
+sarawak_tam,wire_length_um,562583
