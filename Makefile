@@ -56,7 +56,7 @@ FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl post_floorplan.tc
 PLACE_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl post_global_place.tcl scan_stitch.tcl \
 	report_place.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,clock_tree.tcl cts.tcl ingress_clock.tcl scan_order.tcl modes.tcl \
-	spares.tcl)
+	spares.tcl spare_keep_outs.tcl)
 ROUTE_SCRIPTS = $(TOOLS_DIR)/finish_route.tcl $(FLOW_SCRIPTS)/global_route.tcl
 FINAL_SCRIPTS = $(FLOW_SCRIPTS)/final.tcl
 FLOW_SETTINGS = $(FLOW_HOME) $(FLOW_CORES) $(FLOW_TOOL_ARGS)

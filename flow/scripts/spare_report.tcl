@@ -110,27 +110,8 @@ set port_count [expr {[llength $ports] / 3}]
 
 # Keep-outs: every macro's halo, and the strip of the slot channel in front
 # of each slot memory's pin edge
-set halo_x [expr {round($::env(MACRO_HALO_X) * $dbu)}]
-set halo_y [expr {round($::env(MACRO_HALO_Y) * $dbu)}]
-set pin_clearance [expr {round($::env(SPARE_PIN_CLEARANCE) * $dbu)}]
-set keep_outs {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x_low [expr {[$box xMin] - $halo_x}]
-    set x_high [expr {[$box xMax] + $halo_x}]
-    if {[[$inst getMaster] getName] eq $::env(SPARE_PIN_CHANNEL_MACRO)} {
-        if {[$inst getOrient] eq "R0"} {
-            set x_low [expr {$x_low - $pin_clearance}]
-        } else {
-            set x_high [expr {$x_high + $pin_clearance}]
-        }
-    }
-    lappend keep_outs [list [display [$inst getName]] $x_low [expr {[$box yMin] - $halo_y}] $x_high \
-        [expr {[$box yMax] + $halo_y}]]
-}
+source [file dirname [info script]]/spare_keep_outs.tcl
+set keep_outs [lmap keep_out [spare_keep_outs $block] { lreplace $keep_out 0 0 [display [lindex $keep_out 0]] }]
 
 proc keep_out_of {box} {
     global keep_outs

@@ -23,32 +23,12 @@ proc to_dbu {um} {
 set pitch [to_dbu $::env(SPARE_PITCH)]
 set west_band [to_dbu $::env(SPARE_WEST_BAND)]
 set south_band [to_dbu $::env(SPARE_SOUTH_BAND)]
-set halo_x [to_dbu $::env(MACRO_HALO_X)]
-set halo_y [to_dbu $::env(MACRO_HALO_Y)]
-set pin_clearance [to_dbu $::env(SPARE_PIN_CLEARANCE)]
 
 # Keep-outs
-# Each macro's halo, and in front of each slot memory's pin edge a strip of
-# the slot channel, where its pin wires and its inputs' hold cells go.
-# Placement regions are for their own groups of cells.
-set slot_memory $::env(SPARE_PIN_CHANNEL_MACRO)
-set keep_outs {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x_low [expr {[$box xMin] - $halo_x}]
-    set x_high [expr {[$box xMax] + $halo_x}]
-    if {[[$inst getMaster] getName] eq $slot_memory} {
-        if {[$inst getOrient] eq "R0"} {
-            set x_low [expr {$x_low - $pin_clearance}]
-        } else {
-            set x_high [expr {$x_high + $pin_clearance}]
-        }
-    }
-    lappend keep_outs [list $x_low [expr {[$box yMin] - $halo_y}] $x_high [expr {[$box yMax] + $halo_y}]]
-}
+# The macros' halos and the slot memories' pin strips, and the placement
+# regions, which are for their own groups of cells
+source [file dirname [info script]]/spare_keep_outs.tcl
+set keep_outs [lmap keep_out [spare_keep_outs $block] { lrange $keep_out 1 end }]
 foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
         lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
