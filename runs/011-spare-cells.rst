@@ -7,9 +7,21 @@ adds 140 groups of spare cells to run M's design, with no change to the RTL,
 the constraints or the limits. The layout notes give the plan and derive its
 figures. Run N is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone
 of commit ``6c2f550``, in a checkout where the lock check applies, and the
-release run on the same build. The same commit's layout, built first in the
-working checkout, gave the same final DEF byte for byte and SIGNOFF PASS with
-run M's recorded figures in place.
+release run on the same build at commit ``b1f3021``, which adds the
+recorded figures. They printed, in 25 minutes 30 seconds and 13 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS sarawak_tam: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sarawak_tam: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The same commit's layout, built first in the working checkout, gave the same
+final DEF byte for byte and SIGNOFF PASS with run M's recorded figures in
+place.
 
 .. image:: pictures/placement.png
    :width: 600
