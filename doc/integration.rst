@@ -212,7 +212,7 @@ stays:
    order and the outline (and the logic, for a timing change), and prove the
    changed netlist equal to the release's.
 
-The first such change planned is the hold repair of the ten inputs that miss
+The first such change planned is the hold repair of the twelve inputs that miss
 hold without the assumed drivers (known weaknesses).
 
 Known weaknesses

@@ -305,8 +305,9 @@ chain without new test patterns, so a scan mux would never serve, and the
 plain flop is 20% narrower. A hold repair after the masks can only take its
 delay from spares, so every group holds delay cells. HB1 to HB4 give 15, 22,
 29 and 38 ps at FF (rising, 10 ps slew, 0.72 fF) and about twice that at SS,
-where they cost setup. The first planned use needs up to 12.4 ps plus the
-5 ps hold margin at each of ten inputs, which one HB2 or HB3 gives.
+where they cost setup. The first planned use needs up to 10.2 ps plus the
+5 ps hold margin at each of twelve inputs (run N), which one HB2 or HB3
+gives.
 
 Count and grouping
 ~~~~~~~~~~~~~~~~~~
@@ -315,9 +316,11 @@ A logic group stands at the middle of each square of a 15 um grid over the
 core. In the west band (50 um from the core's west edge, which holds both
 slot-memory columns and their channel) and the south band (20 um), a timing
 group stands at each corner between four logic groups, which doubles the
-density there. The input capture registers of those edges, and the drivers
-of the ten inputs that the first use serves, lie in these bands or on their
-way to the crossbar. A centre that falls into a keep-out moves up to half a
+density there. The bands hold the ingress write registers in the slot
+channel, the configuration, reset and sync capture registers along the south
+edge, and the first stretch of the wires from the west inputs to their
+capture registers beside the crossbar, where the first planned change adds
+delay. A centre that falls into a keep-out moves up to half a
 pitch to the nearest free site. Deeper inside a macro it gets no group (22
 centres in run N). Run N has 109 logic and 31 timing groups, 2,226 cells and
 200.0 um2 of spares.
@@ -341,8 +344,9 @@ centres in run N). Run N has 109 logic and 31 timing groups, 2,226 cells and
 Blocks of this kind commonly carry 1 to 3% of their cell area as spares. The
 pitch, not a share, sets the count here, because what a change costs is the
 route to the nearest spare. At 1.8% each region of the core holds a few
-groups' worth of every kind, enough for the hold repair of the ten inputs and
-for a logic fix of some tens of gates.
+groups' worth of every kind, enough for the hold repair of the inputs that
+miss hold without the assumed drivers and for a logic fix of some tens of
+gates.
 
 Placement
 ~~~~~~~~~
@@ -356,9 +360,10 @@ spares are fixed, so that no later stage moves them. A first try placed
 them right after detailed placement. The tree builder then built another
 tree around the fixed cells (390 buffers where run M had 416), and
 clk_fast's skew at SS came to 64.0 ps, over its 60 ps limit (41.0 ps in run
-M). They keep out of
-the macro halos and out of a strip of the slot channel 5 um deep in front of
-each slot memory's pin edge, beyond its halo. The pin wires run there, and
+M).
+
+The spares keep out of the macro halos and out of a strip of the slot
+channel 5 um deep in front of each slot memory's pin edge, beyond its halo. The pin wires run there, and
 so do most of the drivers of the macro inputs (in run M the median driver
 stood 1.7 um from the pin edge, and 90% within 9.7 um). The middle of the
 channel, about 8 um wide, takes spares, because the ingress write registers
