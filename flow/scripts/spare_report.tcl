@@ -411,7 +411,7 @@ if {$failed} {
     }
 } else {
     lappend lines "Every spare input is tied, every spare output is open, and every spare is FIXED where\
-        placement put it, with the same cell and orientation."
+        placement put it, with the same cell and orientation, outside the keep-outs."
 }
 set channel [open $report_file w]
 puts $channel [join $lines \n]

@@ -9,7 +9,7 @@
 
 # The flow sources this file inside a procedure, so the procedures below
 # share these as globals.
-global taken row_sites row_height site_width free row_ys
+global taken core_y row_height site_width free row_ys
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -35,33 +35,29 @@ foreach region [$block getRegions] {
     }
 }
 
-# Taken stretches of each row height, from the placed cells and the keep-outs
-set taken [dict create]
-proc take {y_low y_high x_low x_high} {
-    foreach y [dict keys $::row_sites] {
-        if {$y < $y_high && $y + $::row_height > $y_low} {
-            dict lappend ::taken $y [list $x_low $x_high]
-        }
-    }
-}
-
 set rows [$block getRows]
 set row_height [[[lindex $rows 0] getSite] getHeight]
 set site_width [[[lindex $rows 0] getSite] getWidth]
+set core_y [$core yMin]
 set row_sites [dict create]
 foreach row $rows {
     set box [$row getBBox]
     dict lappend row_sites [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
 }
 
-foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
-        continue
+# Taken stretches of each row height, from the placed cells and the keep-outs
+set taken [dict create]
+proc take {y_low y_high x_low x_high} {
+    set y [expr {$y_low - ($y_low - $::core_y) % $::row_height}]
+    for {} {$y < $y_high} {incr y $::row_height} {
+        dict lappend ::taken $y [list $x_low $x_high]
     }
-    set box [$inst getBBox]
-    set y [expr {[$box yMin] - ([$box yMin] - [$core yMin]) % $row_height}]
-    for {} {$y < [$box yMax]} {incr y $row_height} {
-        dict lappend taken $y [list [$box xMin] [$box xMax]]
+}
+
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+        set box [$inst getBBox]
+        take [$box yMin] [$box yMax] [$box xMin] [$box xMax]
     }
 }
 foreach box $keep_outs {
