@@ -283,6 +283,29 @@ spare-report:
 		SPARE_REGISTER_DISTANCE=$(SPARE_REGISTER_DISTANCE) SPARE_PORT_DISTANCE=$(SPARE_PORT_DISTANCE) \
 		SPARE_REPORT=$(SPARE_REPORT_DIR)/spare_report.rst
 
+# Hold and setup of every data input in each mode at each corner, with the
+# hand-off parasitics and the sign-off constraints, once with the port drivers
+# that they assume and once without them. It fails on any miss.
+INPUT_HOLD_ODB ?= $(ECO_RESULTS)/6_final.odb
+INPUT_HOLD_DIR := $(BUILD)/input_hold
+INPUT_HOLD_RUN ?= a local build
+INPUT_HOLD_READINGS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(foreach drivers,assumed none,\
+	$(mode):$(corner):$(drivers))))
+.PHONY: input-hold
+
+input-hold:
+	rm -rf $(INPUT_HOLD_DIR) && mkdir -p $(INPUT_HOLD_DIR)
+	for reading in $(INPUT_HOLD_READINGS); do \
+		IFS=: read mode corner drivers <<< "$$reading"; \
+		$(ECO_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(ROOT)/tests/input_hold/input_hold.tcl \
+			RUN_LOG_NAME_STEM=input_hold_$${mode}_$${corner}_$$drivers \
+			HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(INPUT_HOLD_ODB) HANDOFF_CORNER=$$corner \
+			INPUT_HOLD_SDC=$(ROOT)/constraints/sarawak_tam_$$mode.sdc INPUT_HOLD_DRIVERS=$$drivers \
+			INPUT_HOLD_OUT=$(INPUT_HOLD_DIR)/$${mode}_$${corner}_$$drivers.tsv > /dev/null || exit 1; \
+	done
+	$(PYTHON) $(ROOT)/tests/input_hold/input_hold.py --run "$(INPUT_HOLD_RUN)" --out $(INPUT_HOLD_DIR)/input_hold.rst \
+		$(foreach reading,$(INPUT_HOLD_READINGS),--table $(reading)=$(INPUT_HOLD_DIR)/$(subst :,_,$(reading)).tsv)
+
 # Sign-off. CI runs the function checks, the flow through the ECO, the early
 # check of the placed design and the project's own checks; make signoff runs
 # the whole sign-off on the final layout after the same own checks.
@@ -313,6 +336,7 @@ own-checks: eco
 	$(MAKE) --no-print-directory spare-report
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory input-hold
 
 # SIGNOFF_ARGS takes further options, such as --record after a change that
 # moves the recorded figures.
