@@ -161,15 +161,41 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
 eco: final
 	$(call stage,eco,$(ECO_RESULTS)/6_final.gds,$(RESULTS)/final.inputs.sha256 $(ROOT)/flow/scripts/eco.tcl $(FLOW_SCRIPTS)/modes.tcl,$(FLOW_SETTINGS))
-	$(PYTHON) $(ROOT)/flow/scripts/power_sources.py $(ECO_RESULTS)/6_final.def $(FLOW_DIR)/power_sources.toml
-	@cmp -s $(FLOW_DIR)/power_sources.toml $(ROOT)/signoff/power_sources.toml || \
-		echo "note: signoff/power_sources.toml differs from the routed layout's; copy $(FLOW_DIR)/power_sources.toml over it"
 
 do-eco:
 	rm -rf $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(ECO_RESULTS)
 	$(ECO_ORFS) do-6_final.sdc do-6_report
 	$(ECO_ORFS) do-gds
+
+# Hold patch: a metal-only change of release 1.2's routed design (the ECO
+# variant), which connects spare cells into the chains of the inputs that
+# miss hold without the port drivers. The patch list is committed, and the
+# stage replays it as the flow variant hold_patch. The base layers stay those
+# of release 1.2.
+PATCH_RESULTS := $(FLOW_DIR)/results/asap7/sarawak_tam/hold_patch
+PATCH_ORFS = $(ORFS) FLOW_VARIANT=hold_patch
+HOLD_PATCH := $(ROOT)/flow/hold_patch.tsv
+.PHONY: hold-patch do-hold_patch
+
+hold-patch: eco
+	$(call stage,hold_patch,$(PATCH_RESULTS)/6_final.gds,$(ECO_RESULTS)/eco.inputs.sha256 $(HOLD_PATCH) $(FLOW_SCRIPTS)/hold_patch.tcl,$(FLOW_SETTINGS))
+	$(PYTHON) $(ROOT)/flow/scripts/power_sources.py $(FINAL_RESULTS)/6_final.def $(FLOW_DIR)/power_sources.toml
+	@cmp -s $(FLOW_DIR)/power_sources.toml $(ROOT)/signoff/power_sources.toml || \
+		echo "note: signoff/power_sources.toml differs from the routed layout's; copy $(FLOW_DIR)/power_sources.toml over it"
+
+do-hold_patch:
+	rm -rf $(PATCH_RESULTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/hold_patch.tcl RUN_LOG_NAME_STEM=8_hold_patch \
+		PATCH_RESULTS_DIR=$(PATCH_RESULTS) HOLD_PATCH=$(HOLD_PATCH)
+	$(PATCH_ORFS) do-6_final.sdc do-6_report
+	$(PATCH_ORFS) do-gds
+
+# The final layout, which the reports, the own checks, the hand-off views and
+# sign-off read
+FINAL_RESULTS := $(PATCH_RESULTS)
+FINAL_ORFS = $(PATCH_ORFS)
+FINAL_STAGE := hold-patch
 
 # Clock insertion and skew per domain and crossing, from a session for each
 # mode and corner, and the share of SLVT cells. Each fails when a target is
@@ -184,7 +210,7 @@ clock-report:
 	for session in $(CLOCK_SESSIONS); do \
 		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$session \
 			CLOCK_REPORT_MODE=$${session%_*} CLOCK_REPORT_CORNER=$${session#*_} \
-			CLOCK_REPORT_ODB=$(or $(CLOCK_REPORT_ODB),$(ECO_RESULTS)/6_final.odb) \
+			CLOCK_REPORT_ODB=$(or $(CLOCK_REPORT_ODB),$(FINAL_RESULTS)/6_final.odb) \
 			CLOCK_REPORT_ESTIMATE=$(or $(CLOCK_REPORT_ESTIMATE),0) \
 			CLOCK_REPORT_DATA=$(CLOCK_REPORT_DIR)/$$session.tsv || exit 1; \
 	done
@@ -193,7 +219,7 @@ clock-report:
 
 vt-report:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/vt_report.tcl RUN_LOG_NAME_STEM=vt_report \
-		VT_REPORT_ODB=$(or $(VT_REPORT_ODB),$(ECO_RESULTS)/6_final.odb)
+		VT_REPORT_ODB=$(or $(VT_REPORT_ODB),$(FINAL_RESULTS)/6_final.odb)
 
 # Hold cells of the final layout by the endpoints they serve and the step
 # that added them
@@ -202,7 +228,7 @@ HOLD_REPORT_DIR := $(BUILD)/hold_report
 
 hold-report:
 	@mkdir -p $(HOLD_REPORT_DIR)
-	$(PYTHON) $(ROOT)/flow/scripts/hold_cells.py $(ECO_RESULTS)/6_final.def \
+	$(PYTHON) $(ROOT)/flow/scripts/hold_cells.py $(FINAL_RESULTS)/6_final.def \
 		--step "after the clock tree=$(RESULTS)/4_cts.odb.def" --step "global route=$(RESULTS)/5_1_grt.odb.def" \
 		--step "ECO=$(ECO_RESULTS)/6_final.def" --out $(HOLD_REPORT_DIR)/hold_cells.rst \
 		--endpoints $(HOLD_REPORT_DIR)/hold_endpoints.tsv
@@ -244,15 +270,15 @@ repeat-proof:
 xcheck:
 	SIMULATOR="$(SIMULATOR)" bash $(ROOT)/tests/xcheck/run.sh $(ROOT)
 
-SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 scan-sim:
 	FLOW_HOME=$(FLOW_HOME) SIMULATOR="$(SIMULATOR)" CELL_MODELS="$(CELL_MODELS)" bash $(ROOT)/tests/scan/run.sh $(SCAN_NETLIST) $(RESULTS)/scan_chains.tsv
 
 # Scan hops of the final layout: the cells on each link, its clock leaves
 # and their hold loss in mode shift at the fast corner
-SCAN_HOPS_DEF ?= $(ECO_RESULTS)/6_final.def
-SCAN_HOPS_ODB ?= $(ECO_RESULTS)/6_final.odb
-SCAN_HOPS_SPEF ?= $(ECO_RESULTS)/6_final.spef
+SCAN_HOPS_DEF ?= $(FINAL_RESULTS)/6_final.def
+SCAN_HOPS_ODB ?= $(FINAL_RESULTS)/6_final.odb
+SCAN_HOPS_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 SCAN_HOPS_DIR := $(BUILD)/scan_hops
 .PHONY: scan-hops
 
@@ -270,7 +296,7 @@ scan-hops:
 # (um) bound the distance to the nearest logic group, as the layout notes
 # derive them.
 SPARE_PLACED_ODB ?= $(RESULTS)/4_cts.odb
-SPARE_FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
+SPARE_FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
 SPARE_REGISTER_DISTANCE ?= 20
 SPARE_PORT_DISTANCE ?= 32
 SPARE_REPORT_DIR := $(BUILD)/spare_report
@@ -286,25 +312,49 @@ spare-report:
 # Hold and setup of every data input in each mode at each corner, with the
 # hand-off parasitics and the sign-off constraints, once with the port drivers
 # that they assume and once without them. It fails on any miss.
-INPUT_HOLD_ODB ?= $(ECO_RESULTS)/6_final.odb
+INPUT_HOLD_ODB ?= $(FINAL_RESULTS)/6_final.odb
+INPUT_HOLD_SPEF ?= $(HANDOFF)/sarawak_tam.spef
 INPUT_HOLD_DIR := $(BUILD)/input_hold
 INPUT_HOLD_RUN ?= a local build
 INPUT_HOLD_READINGS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(foreach drivers,assumed none,\
 	$(mode):$(corner):$(drivers))))
-.PHONY: input-hold
+.PHONY: input-hold hold-patch-plan
 
-input-hold:
-	rm -rf $(INPUT_HOLD_DIR) && mkdir -p $(INPUT_HOLD_DIR)
+# Tables of every reading: $(1) database, $(2) parasitics, $(3) folder
+define input_hold_tables
+	rm -rf $(3) && mkdir -p $(3)
 	for reading in $(INPUT_HOLD_READINGS); do \
 		IFS=: read mode corner drivers <<< "$$reading"; \
-		$(ECO_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(ROOT)/tests/input_hold/input_hold.tcl \
+		$(FINAL_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(ROOT)/tests/input_hold/input_hold.tcl \
 			RUN_LOG_NAME_STEM=input_hold_$${mode}_$${corner}_$$drivers \
-			HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(INPUT_HOLD_ODB) HANDOFF_CORNER=$$corner \
+			HANDOFF_ODB=$(1) HANDOFF_SPEF=$(2) HANDOFF_CORNER=$$corner \
 			INPUT_HOLD_SDC=$(ROOT)/constraints/sarawak_tam_$$mode.sdc INPUT_HOLD_DRIVERS=$$drivers \
-			INPUT_HOLD_OUT=$(INPUT_HOLD_DIR)/$${mode}_$${corner}_$$drivers.tsv > /dev/null || exit 1; \
+			INPUT_HOLD_OUT=$(3)/$${mode}_$${corner}_$$drivers.tsv > /dev/null || exit 1; \
 	done
+endef
+
+input-hold:
+	$(call input_hold_tables,$(INPUT_HOLD_ODB),$(INPUT_HOLD_SPEF),$(INPUT_HOLD_DIR))
 	$(PYTHON) $(ROOT)/tests/input_hold/input_hold.py --run "$(INPUT_HOLD_RUN)" --out $(INPUT_HOLD_DIR)/input_hold.rst \
 		$(foreach reading,$(INPUT_HOLD_READINGS),--table $(reading)=$(INPUT_HOLD_DIR)/$(subst :,_,$(reading)).tsv)
+
+# The hold patch's plan, written to flow/hold_patch.tsv from release 1.2's
+# routed design (the ECO variant) and its extracted wires: the inputs that
+# miss hold there without the drivers, their chains and the free spares
+PLAN_DIR := $(BUILD)/hold_patch_plan
+PLAN_NEED := 5
+PLAN_BELOW := 1.5
+
+hold-patch-plan: eco
+	$(call input_hold_tables,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(PLAN_DIR)/input_hold)
+	inputs=$$(cat $(PLAN_DIR)/input_hold/*_none.tsv | awk -F'\t' '$$3 != "hold_ps" && $$3 < $(PLAN_BELOW) { print $$1 }' | \
+		sort -u | paste -sd,); \
+	$(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(FLOW_SCRIPTS)/hold_patch_geometry.tcl RUN_LOG_NAME_STEM=hold_patch_geometry \
+		PATCH_ODB=$(ECO_RESULTS)/6_final.odb PATCH_INPUTS=$$inputs \
+		PATCH_CHAINS=$(PLAN_DIR)/chains.tsv PATCH_SPARES=$(PLAN_DIR)/spares.tsv > /dev/null
+	$(PYTHON) $(FLOW_SCRIPTS)/hold_patch_plan.py --hold $(PLAN_DIR)/input_hold --chains $(PLAN_DIR)/chains.tsv \
+		--spares $(PLAN_DIR)/spares.tsv --margin $(PLAN_NEED) --below $(PLAN_BELOW) \
+		--source "release 1.2's routed design and its extracted wires" --out $(HOLD_PATCH)
 
 # Sign-off. CI runs the function checks, the flow through the ECO, the early
 # check of the placed design and the project's own checks; make signoff runs
@@ -313,7 +363,7 @@ SIGNOFF_CONFIG := signoff/sarawak_tam.toml
 SIGNOFF_CORES := 8
 .PHONY: ci ci-function ci-early own-checks signoff
 
-ci: ci-function eco flow-check equivalence ci-early own-checks
+ci: ci-function $(FINAL_STAGE) flow-check equivalence ci-early own-checks
 
 ci-function:
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
@@ -323,7 +373,7 @@ ci-early: place
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb.def \
 		--out build/signoff/ci_early
 
-own-checks: eco
+own-checks: $(FINAL_STAGE)
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory divider-sim
 	$(MAKE) --no-print-directory divider-netlist-sim
@@ -353,7 +403,7 @@ include $(TOOLS_DIR)/equivalence.mk
 # Equivalence of the flow's last netlist with the RTL. The newest of these
 # files is the last stage's: the ECO's netlist, the final one, or the routed
 # or placed database, from which the flow writes a netlist first.
-EQ_CANDIDATES = $(ECO_RESULTS)/6_final.v $(RESULTS)/6_final.v $(RESULTS)/5_route.odb $(RESULTS)/3_place.odb
+EQ_CANDIDATES = $(FINAL_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v $(RESULTS)/6_final.v $(RESULTS)/5_route.odb $(RESULTS)/3_place.odb
 
 equivalence: synth
 	@netlist=$$(ls -t $(EQ_CANDIDATES) 2>/dev/null | head -n 1); \
@@ -369,7 +419,7 @@ flow-check:
 
 # Placement picture of the final layout with every macro labelled by unit,
 # and a small copy for the README
-PLACE_PICTURE_DEF ?= $(ECO_RESULTS)/6_final.def
+PLACE_PICTURE_DEF ?= $(FINAL_RESULTS)/6_final.def
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: picture-place
 
@@ -390,8 +440,8 @@ clock-table:
 # routed database at each corner, and its waveform at SS for the clock page
 include $(TOOLS_DIR)/simulation.mk
 
-DIVIDER_NETLIST ?= $(ECO_RESULTS)/6_final.v
-DIVIDER_ODB ?= $(ECO_RESULTS)/6_final.odb
+DIVIDER_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+DIVIDER_ODB ?= $(FINAL_RESULTS)/6_final.odb
 DIVIDER_DIR := $(BUILD)/divider/netlist
 .PHONY: divider-sdf divider-netlist-sim divider-picture
 
@@ -417,7 +467,7 @@ divider-picture:
 # Static drop by level: each rail once as it is and once with each metal or
 # via level made ideal, from sign-off's instance power of the same layout,
 # and a drop map of each rail
-IR_DEF ?= $(ECO_RESULTS)/6_final.def
+IR_DEF ?= $(FINAL_RESULTS)/6_final.def
 IR_POWER_TSV ?= $(ROOT)/build/signoff/sarawak_tam/power/instances.tsv
 IR_SOURCES ?= $(ROOT)/signoff/power_sources.toml
 IR_DIR ?= $(BUILD)/ir_split
@@ -455,8 +505,8 @@ HANDOFF_CORNERS := slow fast typical
 HANDOFF_THREADS := 3
 corner_tag = $(patsubst $(1):%,%,$(filter $(1):%,slow:ss fast:ff typical:tt))
 corner_name = $(patsubst $(1):%,%,$(filter $(1):%,slow:SS fast:FF typical:TT))
-HANDOFF_RUN = $(ECO_ORFS) NUM_CORES=$(HANDOFF_THREADS) run HANDOFF_DIR=$(HANDOFF) \
-	HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb
+HANDOFF_RUN = $(FINAL_ORFS) NUM_CORES=$(HANDOFF_THREADS) run HANDOFF_DIR=$(HANDOFF) \
+	HANDOFF_ODB=$(FINAL_RESULTS)/6_final.odb
 
 .PHONY: handoff handoff-check
 
@@ -478,10 +528,10 @@ define handoff_timing
 
 endef
 
-handoff: eco
+handoff: $(FINAL_STAGE)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK)
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/sarawak_tam.gds
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/sarawak_tam.gds
 	$(HANDOFF_RUN) RUN_SCRIPT=$(FLOW_SCRIPTS)/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(mode),$(corner))))
 
@@ -538,10 +588,10 @@ endef
 handoff-check:
 	rm -rf $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_CHECK)
-	$(PYTHON) $(ROOT)/tests/handoff/check_lef.py --def $(ECO_RESULTS)/6_final.def --lef $(HANDOFF)/sarawak_tam.lef \
+	$(PYTHON) $(ROOT)/tests/handoff/check_lef.py --def $(FINAL_RESULTS)/6_final.def --lef $(HANDOFF)/sarawak_tam.lef \
 		|| echo "lef" >> $(HANDOFF_FAILED)
-	$(PYTHON) $(ROOT)/tests/handoff/check_views.py --gds $(HANDOFF)/sarawak_tam.gds --flow-gds $(ECO_RESULTS)/6_final.gds \
-		--full $(HANDOFF)/sarawak_tam.v --sim $(HANDOFF)/sarawak_tam_sim.v --flow-netlist $(ECO_RESULTS)/6_final.v \
+	$(PYTHON) $(ROOT)/tests/handoff/check_views.py --gds $(HANDOFF)/sarawak_tam.gds --flow-gds $(FINAL_RESULTS)/6_final.gds \
+		--full $(HANDOFF)/sarawak_tam.v --sim $(HANDOFF)/sarawak_tam_sim.v --flow-netlist $(FINAL_RESULTS)/6_final.v \
 		--spef $(HANDOFF)/sarawak_tam.spef || echo "views" >> $(HANDOFF_FAILED)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check_timing,$(mode),$(corner))))
 	@if [ -s $(HANDOFF_FAILED) ]; then echo "handoff-check: failed: $$(paste -sd, $(HANDOFF_FAILED))"; exit 1; fi
