@@ -363,7 +363,7 @@ SIGNOFF_CONFIG := signoff/sarawak_tam.toml
 SIGNOFF_CORES := 8
 .PHONY: ci ci-function ci-early own-checks signoff
 
-ci: ci-function $(FINAL_STAGE) flow-check equivalence ci-early own-checks
+ci: ci-function $(FINAL_STAGE) flow-check equivalence equivalence-release ci-early own-checks
 
 ci-function:
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
@@ -411,6 +411,16 @@ equivalence: synth
 	if [[ $$netlist == *.odb ]]; then $(ORFS) $$(basename $$netlist).v || exit 1; netlist=$$netlist.v; fi; \
 	echo "equivalence: $$netlist against the RTL"; \
 	$(call EQ_PROVE,$$netlist,$(BUILD)/equivalence)
+
+# Equivalence of the final netlist with release 1.2's (the ECO variant's),
+# which the hold patch changes in metal alone
+EQ_RELEASE_REF ?= $(ECO_RESULTS)/6_final.v
+EQ_RELEASE_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+.PHONY: equivalence-release
+
+equivalence-release:
+	@echo "equivalence-release: $(EQ_RELEASE_NETLIST) against release 1.2's $(EQ_RELEASE_REF)"
+	@$(call EQ_RELEASE_PROVE,$(EQ_RELEASE_REF),$(EQ_RELEASE_NETLIST),$(BUILD)/equivalence_release)
 
 # Gate on the reports of the last stage that the flow has built
 flow-check:
