@@ -179,7 +179,7 @@ HOLD_PATCH := $(ROOT)/flow/hold_patch.tsv
 .PHONY: hold-patch do-hold_patch
 
 hold-patch: eco
-	$(call stage,hold_patch,$(PATCH_RESULTS)/6_final.gds,$(ECO_RESULTS)/eco.inputs.sha256 $(HOLD_PATCH) $(FLOW_SCRIPTS)/hold_patch.tcl,$(FLOW_SETTINGS))
+	$(call stage,hold_patch,$(PATCH_RESULTS)/6_final.gds,$(ECO_RESULTS)/eco.inputs.sha256 $(HOLD_PATCH) $(FLOW_SCRIPTS)/hold_patch.tcl $(TOOLS_DIR)/finish_route.tcl,$(FLOW_SETTINGS))
 	$(PYTHON) $(ROOT)/flow/scripts/power_sources.py $(FINAL_RESULTS)/6_final.def $(FLOW_DIR)/power_sources.toml
 	@cmp -s $(FLOW_DIR)/power_sources.toml $(ROOT)/signoff/power_sources.toml || \
 		echo "note: signoff/power_sources.toml differs from the routed layout's; copy $(FLOW_DIR)/power_sources.toml over it"

@@ -184,6 +184,8 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
     source $::env(POST_DETAIL_ROUTE_TCL)
 }
 
+drt::check_drc -output_file $::env(REPORTS_DIR)/8_hold_patch_check.rpt
+
 orfs_write_db $patch_dir/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $patch_dir/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $patch_dir/5_route.sdc
