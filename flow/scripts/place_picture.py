@@ -5,6 +5,7 @@ import re
 import struct
 import sys
 import zlib
+from pathlib import Path
 
 import klayout.db as db
 import klayout.lay as lay
@@ -37,10 +38,20 @@ STYLE = {
     LABELS: dict(fill=0xB01818, frame=0xB01818, dither=0, width=1),
     NAMES: dict(fill=0x202020, frame=0x202020, dither=0, width=0),
 }
+SMALL_STYLE = {**STYLE, LABELS: dict(STYLE[LABELS], width=0)}
+
+GENERATOR = "flow/scripts/place_picture.py"
 
 
 def fail(message):
-    sys.exit(f"place_picture: {message}")
+    sys.exit(f"{Path(sys.argv[0]).stem}: {message}")
+
+
+def open_text(path):
+    try:
+        return open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
 
 
 def read_lef_sizes(paths):
@@ -48,7 +59,7 @@ def read_lef_sizes(paths):
     macros = {}
     for path in paths:
         name = None
-        with open(path) as lef:
+        with open_text(path) as lef:
             for line in lef:
                 words = line.split()
                 if not words:
@@ -74,7 +85,7 @@ def read_def(path):
     components = []
     statement = []
     in_components = False
-    with open(path) as def_file:
+    with open_text(path) as def_file:
         for line in def_file:
             words = line.split()
             if not words:
@@ -153,15 +164,17 @@ def label_macro(shapes_label, shapes_name, box, label, unit, label_height, name_
     shapes_name.insert(column)
 
 
-def build_layout(units, die, components, lefs, unit_names):
+def new_layout(units, styles):
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("picture")
-    layers = {key: layout.layer(key, 0) for key in STYLE}
-    shapes = {key: top.shapes(layers[key]) for key in STYLE}
-    shapes[DIE].insert(die)
+    return layout, {key: top.shapes(layout.layer(key, 0)) for key in styles}
 
-    macros = []
+
+def cell_boxes(units, components, lefs):
+    """Boxes of the placed macros, spare cells and other standard cells, each
+    as (name, box), without filler, decap and tap cells."""
+    macros, spares, cells = [], [], []
     unknown = set()
     for name, master, origin, orient in components:
         if master not in lefs:
@@ -179,17 +192,20 @@ def build_layout(units, die, components, lefs, unit_names):
         if "BLOCK" in lef["class"]:
             macros.append((name, box))
         elif name.startswith(SPARE_PREFIX):
-            growth = round(SPARE_GROWTH_UM * units)
-            shapes[SPARES].insert(box.enlarged(growth, growth))
+            spares.append((name, box))
         else:
-            shapes[CELLS].insert(box)
+            cells.append((name, box))
     if unknown:
         names = sorted(unknown)
         fail(f"no LEF macro for {len(names)} masters: {', '.join(names[:8])}{', ...' if len(names) > 8 else ''}")
     if not macros:
         fail("the DEF has no block macros")
+    return macros, spares, cells
 
-    # Outlines and labels
+
+def label_macros(macros, shapes_label, shapes_name, dbu):
+    """Unit labels of the macros, and their unit names where shapes_name is
+    given"""
     labelled = {}
     for name, box in macros:
         found = unit_label(name)
@@ -198,57 +214,72 @@ def build_layout(units, die, components, lefs, unit_names):
         if found[0] in labelled:
             fail(f"label {found[0]} is given to {labelled[found[0]]} and {name}")
         labelled[found[0]] = name
-        shapes[MACROS].insert(box)
 
     # One text size for all, set by the narrowest and the shortest macro
     narrowest = min(box.width() for _, box in macros)
     shortest = min(box.height() for _, box in macros)
     label_height = round(narrowest * 0.5)
     name_height = 0
-    if unit_names:
-        longest = max(text_region(word, 1000, layout.dbu).bbox().width() / 1000
+    if shapes_name is not None:
+        longest = max(text_region(word, 1000, dbu).bbox().width() / 1000
                       for _, _, unit in MACRO_UNITS for word in unit.split())
         name_height = round(min(narrowest * 0.26, (shortest - label_height - narrowest * 5 / 12) / longest))
     for name, box in macros:
         label, unit = unit_label(name)
-        label_macro(shapes[LABELS], shapes[NAMES], box, label, unit, label_height, name_height, layout.dbu)
-    return layout, len(macros), shapes[CELLS].size()
+        label_macro(shapes_label, shapes_name, box, label, unit, label_height, name_height, dbu)
 
 
-def save_picture(layout, die, path, width, bold_labels):
+def build_layout(units, die, components, lefs, unit_names):
+    layout, shapes = new_layout(units, STYLE)
+    shapes[DIE].insert(die)
+    macros, spares, cells = cell_boxes(units, components, lefs)
+    growth = round(SPARE_GROWTH_UM * units)
+    for _, box in spares:
+        shapes[SPARES].insert(box.enlarged(growth, growth))
+    for _, box in cells:
+        shapes[CELLS].insert(box)
+    for _, box in macros:
+        shapes[MACROS].insert(box)
+    label_macros(macros, shapes[LABELS], shapes[NAMES] if unit_names else None, layout.dbu)
+    return layout, len(macros), len(cells)
+
+
+def save_picture(layout, target, path, width, styles, generator):
+    """PNG of the target box, width pixels wide, with the layers drawn in the
+    order of styles"""
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
-    for key in STYLE:
-        style = STYLE[key]
+    for key, style in styles.items():
         properties = lay.LayerProperties()
         properties.source = f"{key}/0@1"
         properties.fill_color = style["fill"]
         properties.frame_color = style["frame"]
         properties.dither_pattern = style["dither"]
         properties.width = style["width"]
-        if key == LABELS and not bold_labels:
-            properties.width = 0
         view.insert_layer(view.end_layers(), properties)
-    margin = die.width() // 60
-    target = die.enlarged(margin, margin)
     height = round(width * target.height() / target.width())
     view.save_image_with_options(path, width, height, 0, 3, 0, target.to_dtype(layout.dbu), False)
-    mark_generator(path)
+    mark_generator(path, generator)
 
 
-def mark_generator(path):
-    """Name this script in a PNG text chunk after the header chunk."""
+def mark_generator(path, generator):
+    """Name the generating script in a PNG text chunk after the header chunk."""
     with open(path, "rb") as png:
         data = png.read()
-    body = b"tEXt" + b"Software\0flow/scripts/place_picture.py"
+    body = b"tEXt" + b"Software\0" + generator.encode()
     chunk = struct.pack(">I", len(body) - 4) + body + struct.pack(">I", zlib.crc32(body))
     header_end = 8 + 12 + struct.unpack(">I", data[8:12])[0]
     with open(path, "wb") as png:
         png.write(data[:header_end] + chunk + data[header_end:])
+
+
+def die_view(die):
+    margin = die.width() // 60
+    return die.enlarged(margin, margin)
 
 
 def main():
@@ -265,12 +296,12 @@ def main():
     units, die, components = read_def(args.def_file)
 
     layout, macro_count, cell_count = build_layout(units, die, components, lefs, True)
-    save_picture(layout, die, args.png, args.width, True)
+    save_picture(layout, die_view(die), args.png, args.width, STYLE, GENERATOR)
     print(f"place_picture: {args.png}, {macro_count} macros and {cell_count} standard cells")
 
     if args.small_png:
         layout, _, _ = build_layout(units, die, components, lefs, False)
-        save_picture(layout, die, args.small_png, args.small_width, False)
+        save_picture(layout, die_view(die), args.small_png, args.small_width, SMALL_STYLE, GENERATOR)
         print(f"place_picture: {args.small_png}")
 
 
