@@ -421,13 +421,33 @@ flow-check:
 # and a small copy for the README
 PLACE_PICTURE_DEF ?= $(FINAL_RESULTS)/6_final.def
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-.PHONY: picture-place
+PICTURE_LEFS = $(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p'
+.PHONY: picture-place picture-patch
 
 picture-place:
 	@mkdir -p $(REPORTS)
-	lefs=$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p') && \
+	lefs=$$($(PICTURE_LEFS)) && \
 	$(KLAYOUT_PYTHON) $(ROOT)/flow/scripts/place_picture.py $(PLACE_PICTURE_DEF) --lef $$lefs \
 		--png $(REPORTS)/6_final_place.png --small-png $(REPORTS)/6_final_place_small.png
+
+# Picture of the hold patch on the final layout: the wires of every net that
+# it routed again, coloured by use, with the used spares and the patched
+# inputs' ports, a small copy for the README, and a close-up of the window
+# PATCH_PICTURE_ZOOM (um) around the west edge, where most changes are. An
+# empty window leaves the close-up out.
+PATCH_REPORTS := $(FLOW_DIR)/reports/asap7/sarawak_tam/hold_patch
+PATCH_PICTURE_DEF ?= $(FINAL_RESULTS)/6_final.def
+PATCH_PICTURE_LIST ?= $(HOLD_PATCH)
+PATCH_PICTURE_ZOOM ?= 0 80 60 150
+PATCH_PICTURE_RUN ?= a local build
+
+picture-patch:
+	@mkdir -p $(PATCH_REPORTS)
+	lefs=$$($(PICTURE_LEFS)) && \
+	$(KLAYOUT_PYTHON) $(FLOW_SCRIPTS)/patch_picture.py $(PATCH_PICTURE_DEF) --patch $(PATCH_PICTURE_LIST) \
+		--lef $$lefs --run "$(PATCH_PICTURE_RUN)" --png $(PATCH_REPORTS)/6_final_patch.png \
+		--small-png $(PATCH_REPORTS)/6_final_patch_small.png \
+		$(if $(strip $(PATCH_PICTURE_ZOOM)),--zoom $(PATCH_PICTURE_ZOOM) --zoom-png $(PATCH_REPORTS)/6_final_patch_zoom.png)
 
 # Clock results for the chip team
 # clock-table keeps the clock report's table in doc/, with the run that built
