@@ -290,13 +290,16 @@ scan-hops:
 	$(PYTHON) $(FLOW_SCRIPTS)/scan_hops.py $(SCAN_HOPS_DEF) --timing $(SCAN_HOPS_DIR)/timing_shift_fast.tsv \
 		--hops $(SCAN_HOPS_DIR)/hops.tsv | tee $(SCAN_HOPS_DIR)/summary.txt
 
-# Spare cells of the final layout: their kinds, regions and area, their
-# distance from registers and ports, and their ties, open outputs and places
-# against the placed design. SPARE_REGISTER_DISTANCE and SPARE_PORT_DISTANCE
+# Spare cells of the final layout: their kinds, regions and area, used and
+# free, their distance from registers and ports, and their places against the
+# placed design. The spares that the patch list SPARE_PATCH names must be
+# wired as it says, and every other one must be tied and open. An empty
+# SPARE_PATCH names no spare. SPARE_REGISTER_DISTANCE and SPARE_PORT_DISTANCE
 # (um) bound the distance to the nearest logic group, as the layout notes
 # derive them.
 SPARE_PLACED_ODB ?= $(RESULTS)/4_cts.odb
 SPARE_FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
+SPARE_PATCH ?= $(HOLD_PATCH)
 SPARE_REGISTER_DISTANCE ?= 20
 SPARE_PORT_DISTANCE ?= 32
 SPARE_REPORT_DIR := $(BUILD)/spare_report
@@ -305,7 +308,7 @@ SPARE_REPORT_DIR := $(BUILD)/spare_report
 spare-report:
 	rm -rf $(SPARE_REPORT_DIR) && mkdir -p $(SPARE_REPORT_DIR)
 	$(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(FLOW_SCRIPTS)/spare_report.tcl RUN_LOG_NAME_STEM=spare_report \
-		SPARE_PLACED_ODB=$(SPARE_PLACED_ODB) SPARE_FINAL_ODB=$(SPARE_FINAL_ODB) \
+		SPARE_PLACED_ODB=$(SPARE_PLACED_ODB) SPARE_FINAL_ODB=$(SPARE_FINAL_ODB) SPARE_PATCH=$(SPARE_PATCH) \
 		SPARE_REGISTER_DISTANCE=$(SPARE_REGISTER_DISTANCE) SPARE_PORT_DISTANCE=$(SPARE_PORT_DISTANCE) \
 		SPARE_REPORT=$(SPARE_REPORT_DIR)/spare_report.rst
 
