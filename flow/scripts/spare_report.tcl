@@ -131,13 +131,20 @@ if {$patch_file ne ""} {
             lappend failures "$where: a $use row with [join $faults {, }]"
             continue
         }
+        set repeated 0
+        foreach item $cells {
+            set name [lindex $item 0]
+            if {[dict exists $listed $name]} {
+                lappend failures "$where names $name, which line [dict get $listed $name line] uses already"
+                set repeated 1
+            }
+        }
+        if {$repeated} {
+            continue
+        }
         dict incr use_rows $use
         foreach item $cells {
             lassign $item name master_name input_pin input_net output_net only
-            if {[dict exists $listed $name]} {
-                lappend failures "$where names $name, which line [dict get $listed $name line] uses already"
-                continue
-            }
             dict set listed $name [dict create use $use line $line cell $master_name pin $input_pin \
                 input $input_net output $output_net only $only]
         }
