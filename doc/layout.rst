@@ -45,7 +45,7 @@ Build
      - hold cells on every scan link, with the clock leaves at its ends
    * - ``make spare-report``
      - spare cells of the final layout, their reach from registers and ports,
-       and their ties, open outputs and places
+       their places, and their wiring against the hold patch's list
    * - ``make clock-report``
      - clock insertion and skew of the routed design at each corner
    * - ``make vt-report``
@@ -421,17 +421,47 @@ Spare report
 
 ``make spare-report`` reads the placed and the final database
 (``SPARE_PLACED_ODB`` and ``SPARE_FINAL_ODB``, by default the placement's and
-the ECO's) and writes ``build/spare_report/spare_report.rst`` in about a
-second. It counts the spares by kind (the kit cell without its drive and
-flavour, so that BUFx2 and BUFx6f are both BUF) and by ninth of the core (SW
-to NE), and gives their area against the standard-cell area (without
-fillers, taps and macros) and the core's utilization with and without them.
-For every register (every sequential cell but the spares) and every port
-(the centre of its pin shapes) it gives the Manhattan distance to the
-nearest spare of each kind and to the nearest group of each type (the mean
-of its cells' centres), with the median, the 90th and 99th percentiles and
-the worst, named. It runs within the own checks, and fails on any of the
-following:
+the hold patch's) with the patch list that made the final layout
+(``SPARE_PATCH``, by default ``flow/hold_patch.tsv``), and writes
+``build/spare_report/spare_report.rst`` in about two seconds. A spare that the
+list names is used, as a buffer, in an inverter pair or as a load, and every
+other spare but the tie cells is free. The report counts the spares by kind
+(the kit cell without its drive and flavour, so that BUFx2 and BUFx6f are both
+BUF) and by ninth of the core (SW to NE), used and free, with their area
+against the standard-cell area (without fillers, taps and macros) and the
+core's utilization with and without them. The used spares are also counted by
+use. For every register (every sequential cell but the spares) and every port
+(the centre of its pin shapes) it gives the Manhattan distance to the nearest
+spare of each kind, used or free, and to the nearest group of each type (the
+mean of its cells' centres), with the median, the 90th and 99th percentiles
+and the worst, named. A last line gives, for each kind, how many groups still
+hold one free.
+
+The list holds one row for each change, and a row of a pair names both
+spares. Each listed spare must be wired as its row says:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Listed input
+     - Output
+   * - buffer
+     - ``pin`` on ``net``
+     - on ``new_net``, with the loads that ``net`` had
+   * - pair, first inverter
+     - ``pin`` on ``net``
+     - on ``<new_net>_inv``, which reaches only the second inverter's A
+   * - pair, second inverter
+     - A on ``<new_net>_inv``
+     - on ``new_net``, with the loads
+   * - load
+     - ``pin`` on ``net``
+     - open
+
+Every other input of a used spare stays on its tie net, and nothing but the
+spare drives its output net. The report runs within the own checks, and
+fails on any of the following:
 
 .. list-table::
    :header-rows: 1
@@ -439,10 +469,21 @@ following:
    * - Check
      - Fails when
    * - tied inputs
-     - a spare input has no net, or its net has any driver but one tie cell
+     - an input of a free spare, or an input of a used spare other than the
+       listed one, has no net, or its net has any driver but one tie cell
        output (a port counts as a driver)
    * - open outputs
-     - the net of a spare output reaches another pin or a port
+     - the net of a free spare's output, or of a load's, reaches another pin
+       or a port
+   * - used spares
+     - a listed input is on another net or missing from the cell, or a
+       listed output is on another net, its net has another driver or no
+       load, or a pair's inner net reaches more than the second inverter
+   * - patch list
+     - the list cannot be read, has no header or lacks a column, a row has
+       the wrong number of fields, an unknown use, a missing name or a name
+       that its use does not take, a spare is listed twice, or a row names a
+       spare, cell or net that the final layout does not hold
    * - places
      - a spare of the placed database is missing from the final one, or has
        another cell, location or orientation there, or a spare of the final
@@ -460,12 +501,24 @@ following:
        register or a port without a pin shape, or a spare has no group in its
        name or is no kit cell
 
+An empty ``SPARE_PATCH`` names no spare, so that the report judges the
+layout of release 1.2 (``SPARE_FINAL_ODB`` set to the ECO's database) as it
+did before the hold patch. A list with its header alone does the same.
+
 Each failure was seen once on a bad input: an input left untied, an output
 given a load, a spare moved by one site, resized, deleted or set to PLACED,
 an input driven by a flop, a spare moved into S4's pin strip, a limit set
 below the worst register, and a layout without spares. The first run on a
 layout with spares found all 109 flop clock pins open, since the placement
-script had tied only pins of type SIGNAL, and that script was mended.
+script had tied only pins of type SIGNAL, and that script was mended. With
+the patch list, the report was seen to fail on the patched layout with an
+empty list (185 failures, one for each of the 115 inputs and 70 outputs that
+the patch connected), on a row whose net was changed to another net, on a
+load spare whose input
+was moved back onto its tie net, on a load NOR2 whose second input joined
+the listed net, on rows naming a missing spare and a missing net, on a spare
+listed twice, on an unknown use, on release 1.2's layout with the full list,
+on a list without its columns and on a list that does not exist.
 
 Hold repair
 -----------
