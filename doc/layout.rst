@@ -514,11 +514,11 @@ script had tied only pins of type SIGNAL, and that script was mended. With
 the patch list, the report was seen to fail on the patched layout with an
 empty list (185 failures, one for each of the 115 inputs and 70 outputs that
 the patch connected), on a row whose net was changed to another net, on a
-load spare whose input
-was moved back onto its tie net, on a load NOR2 whose second input joined
-the listed net, on rows naming a missing spare and a missing net, on a spare
-listed twice, on an unknown use, on release 1.2's layout with the full list,
-on a list without its columns and on a list that does not exist.
+load spare whose input was moved back onto its tie net, on a load NOR2 whose
+second input joined the listed net, on a free NAND2 joined to both nets of
+an inverter pair, on rows naming a missing spare and a missing net, on a
+spare listed twice, on an unknown use, on release 1.2's layout with the full
+list, on a list without its columns and on a list that does not exist.
 
 Hold repair
 -----------
