@@ -212,24 +212,30 @@ stays:
    order and the outline (and the logic, for a timing change), and prove the
    changed netlist equal to the release's.
 
-The first such change planned is the hold repair of the twelve inputs that miss
-hold without the assumed drivers (known weaknesses).
+Release 1.3 is the first such change. Its hold patch uses 115 spares (40
+buffers and delay cells, 15 inverter pairs and 45 spare inputs as loads) for
+the inputs of the ingress, configuration and divider interfaces and three
+scan inputs. The layout notes list it and its trials, and ``make
+spare-report`` counts what stays free, 1,971 cells in all. Most of the used
+spares stand in the west band beside S0 and S1, so a later change there has
+fewer of them to choose from.
 
 Known weaknesses
 ----------------
 
 - Timing that touches the register files rests on their typical-only
   Liberty and on their empty layout, so it is an estimate.
-- Without the input drivers that the constraints assume, twelve inputs miss
-  hold at FF, by up to 10.2 ps (see the hand-off section).
+- The ingress inputs keep as little as +11.6 ps of setup at SS with the
+  hand-off parasitics, since the hold patch delays them (see the hand-off
+  section).
 - The bench does not exercise mode shift (the scan shift simulation does), and
   the verification page lists one mutant that survives with the reason.
 
 Hand-off views
 --------------
 
-The views of the block come from the final layout (the ECO variant of the
-flow, whose DEF and GDS sign-off reads). ``make handoff`` builds them into
+The views of the block come from the final layout (the hold patch variant
+of the flow, whose DEF and GDS sign-off reads). ``make handoff`` builds them into
 ``build/handoff/`` in about 70 s, and ``make handoff-check`` compares
 them with the layout in about a minute. Both targets take the layout as
 they find it, so a rebuilt layout needs only the two commands again. There
@@ -472,20 +478,13 @@ Not built or not checked
   model gives them a recovery arc against ``clk_fast`` instead.
 - The hand-off constraints are not committed, since their numbers follow each
   layout. They are rebuilt with the other views.
-- Without the input drivers, the routed block misses hold at FF in mode func
-  at 12 inputs, by up to 10.2 ps (``ig_valid[2]``; five ``ig_valid``, three
-  ``ig_start``, two ``cfg_rx_data`` bits, ``div_sync``, and ``ig_data[117]``
-  by less than 0.1 ps), read with the hand-off parasitics and the sign-off
-  constraints less their ``set_driving_cell`` line, in run N. The same
-  reading gave 10 inputs up to 12.4 ps in run M and two, up to 5.5 ps at
-  ``cfg_rx_data[22]``, in run K. The ingress registers are clocked early and
-  their inputs get one delay cell where they had a chain of buffers, so the
-  drivers' delay counts for more. The models carry these hold arcs, so the
-  top must provide the driver delay that the sign-off constraints assume
-  (``BUFx2_ASAP7_75t_R``) or more. With those drivers no input comes within
-  5 ps of a hold miss. The model check's flat runs, which time the hand-off
-  constraints without drivers, find inputs short at TT and at SS too. In run
-  N, at TT three inputs miss in mode func (up to 5.5 ps at ``ig_valid[2]``)
-  and eight in mode shift (up to 9.0 ps), and at SS three and six (up to 2.7
-  and 6.2 ps). The spare cells are placed so that a metal-only change can
-  add the missing delay.
+- The top needs no input driver of its own for hold. Release 1.2 missed hold
+  at 61 inputs when read without the drivers that the sign-off constraints
+  assume (``BUFx2_ASAP7_75t_R``), by up to 13.1 ps at ``ig_valid[2]`` in
+  mode shift at FF, so its top had to drive every input from such a buffer
+  or slower. Release 1.3's hold patch (layout notes, Hold patch) adds delay
+  to 94 inputs with spare cells, and ``make input-hold`` now finds every
+  input at +1.5 ps or more without drivers and +6.5 ps or more with them, in
+  both modes at SS, TT and FF. The patch costs the ingress inputs setup at
+  SS, where the least is +11.6 ps (``ig_data[85]``, with the driver and the
+  hand-off parasitics).

@@ -33,8 +33,19 @@ Build
      - final database, DEF, netlist, merged GDS and a picture
    * - ``make eco``
      - timing repair on extracted wires and a second route of the nets that
-       the router left markers on, as the flow variant ``eco``, whose DEF and
-       GDS sign-off reads
+       the router left markers on, as the flow variant ``eco``: the final
+       layout of release 1.2
+   * - ``make hold-patch``
+     - the metal-only hold patch of release 1.2's layout, replayed from
+       ``flow/hold_patch.tsv``, as the flow variant ``hold_patch``, whose DEF
+       and GDS sign-off reads
+   * - ``make hold-patch-plan``
+     - writes ``flow/hold_patch.tsv`` again from release 1.2's layout
+   * - ``make input-hold``
+     - hold and setup of every data input in each mode and corner, with and
+       without the port drivers
+   * - ``make picture-patch``
+     - pictures of the nets that the hold patch changed
    * - ``make hold-report``
      - hold cells of the final layout by the endpoints they serve and by the
        step that added them
@@ -305,9 +316,10 @@ chain without new test patterns, so a scan mux would never serve, and the
 plain flop is 20% narrower. A hold repair after the masks can only take its
 delay from spares, so every group holds delay cells. HB1 to HB4 give 15, 22,
 29 and 38 ps at FF (rising, 10 ps slew, 0.72 fF) and about twice that at SS,
-where they cost setup. The first planned use needs up to 10.2 ps plus the
-5 ps hold margin at each of twelve inputs (run N), which one HB2 or HB3
-gives.
+where they cost setup. The first use, the hold patch of release 1.3 (Hold
+patch, below), found that a delay cell driving a port's long wire costs two
+to three times its gain at FF in setup at SS, and used BUFx2s and inverter
+pairs more than delay cells.
 
 Count and grouping
 ~~~~~~~~~~~~~~~~~~
@@ -579,6 +591,162 @@ The ingress registers hang on clock branches of their own that land them up
 to 27 ps ahead of the mean at SS, and the scan chains are ordered again by
 clock leaf after the tree, so that few scan hops run between leaves whose
 clock paths part high in the tree. The clocks page describes both.
+
+Hold patch
+----------
+
+Release 1.3 changes release 1.2's routed layout in metal only, so that every
+data input meets hold without the port drivers that the constraints assume.
+In release 1.2, 61 inputs missed hold when read without drivers, by up to
+13.1 ps (``ig_valid[2]``, mode shift at FF). The ingress registers are
+clocked up to 27 ps ahead of the mean, and each input reaches its register
+through a port buffer and at most one delay cell. With the assumed BUFx2
+driving the long wire from the pin, the input arrives late enough; from an
+ideal or a strong driver, it does not. The base layers stay those of release
+1.2, so the change uses the spare cells alone.
+
+``make input-hold`` reads the inputs as the integration notes do: the
+hand-off parasitics, the sign-off constraints once as they are and once
+without their ``set_driving_cell`` line, each mode at SS, TT and FF. It lists
+each input's setup and hold slack and the register that captures its worst
+hold path, and fails on any miss. On release 1.2's layout it failed as
+follows.
+
+.. list-table:: Inputs short of hold without drivers, release 1.2's layout
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+     - Worst
+   * - func
+     - 5
+     - 7
+     - 12
+     - -10.2 ps (``ig_valid[2]``, FF)
+   * - shift
+     - 9
+     - 11
+     - 59
+     - -13.1 ps (``ig_valid[2]``, FF)
+
+With the drivers no input came closer than +5.1 ps. Most of the shift misses
+are ingress data bits whose registers sit in the channel between S0/S1 and
+S4/S5, and they miss by less than 3 ps.
+
+The plan
+~~~~~~~~
+
+``make hold-patch-plan`` writes the patch list ``flow/hold_patch.tsv`` from
+release 1.2's layout and its extracted wires. It serves every input whose
+hold slack without drivers is below 1.5 ps in any reading, 94 inputs, and
+asks of each the delay at FF that brings its worst slack to the 5 ps hold
+margin (a slack read at SS or TT needs 2.2 or 1.5 times less at FF). The
+threshold sits above zero because the rerouted wires couple onto the clock
+leaves of the ingress registers: in the first trial, inputs that the patch
+did not touch lost up to 1.3 ps.
+
+Each input gets the free spare that buys its need at the least cost in setup
+at SS, in one of four uses. As a buffer, a BUFx2 or a delay cell takes the
+loads of a net of the input's chain (the port's net, or a net behind the port
+buffer or a hold cell). Two inverters of one group make a pair that does the
+same, and an XOR2 with B left on the tie net passes A. Where no buffer fits,
+a spare's input joins a net that a buffer or delay cell drives, and its
+output stays open, so the pin and the stub of wire load the driver. Spare
+flops serve no load, because sign-off's frozen check holds every register's
+inputs. The gain and the cost come from fits to the first trial:
+
+.. list-table:: The plan's model, ps (driven and detour in um)
+   :header-rows: 1
+
+   * - Use
+     - Gain at FF
+     - Setup cost at SS
+   * - buffer or pair
+     - cell's figure + 0.71 driven + 0.30 detour - 5.4
+     - cell's figure + 1.49 driven + 1.12 detour + 11.3
+   * - load
+     - 3.0 per fF behind a delay cell, 1.0 behind a BUFx2
+     - 3 times the gain
+
+The cells' figures are 6.0 and 13.5 for a BUFx2 or an inverter pair, 12.5
+and 36.6 for an HB1, 20.1 and 52.6 for an HB2, and 35 to 47 and 86 to 110
+for HB3 and HB4. The load's capacitance is the pin's 0.6 fF and 0.2 fF for
+each um of stub. The 5.4 and 11.3 ps are the spread of the fits, taken
+against the input. Every input keeps at least 15 ps of setup at SS by the
+plan, a buffer may add at most 50 um of route, and a load lies within 30 um
+of its net. The inputs with the largest need choose first.
+
+.. list-table:: The hold patch, 94 inputs
+   :header-rows: 1
+
+   * - Use
+     - Changes
+     - Spares
+   * - buffer
+     - 40 (22 BUFx2, 12 HB1, 5 HB2, 1 XOR2)
+     - 40
+   * - inverter pair
+     - 15 (INVx1)
+     - 30
+   * - load
+     - 45 on 40 nets
+     - 45
+   * - total
+     - 100
+     - 115 (8.15 um2), 1,971 left free
+
+The stage
+~~~~~~~~~
+
+``make hold-patch`` replays the list on release 1.2's final database (the
+ECO variant) and writes the flow variant ``hold_patch``. For each row it
+moves the net's loads to the new net, takes the spare's input off its tie
+net and connects it (dont_touch is cleared on the spare and the tie net for
+the edit, and set again on the tie net). Only the nets whose pins changed are
+routed again: global route in incremental mode around the edits, the touched
+nets' wires destroyed, detailed route, and a router check of the whole
+design. The flow's final report and GDS steps then write the variant's 6_final
+files. The stage takes 40 s, and the plan 80 s.
+
+Trials
+~~~~~~
+
+.. list-table:: Trials on release 1.2's layout
+   :header-rows: 1
+
+   * - Trial
+     - Plan
+     - Result
+   * - 1
+     - the 61 misses, buffers and delay cells only, the cells' delays from
+       the kit's tables, up to 60 um of detour
+     - every patched input met hold, but 22 missed setup at SS with drivers
+       (worst -73.2 ps), since a weak delay cell that drives the long port
+       wire costs 2 to 3 times its gain at FF, and 29 inputs that it did not
+       touch fell below zero by up to 1.2 ps
+   * - 2
+     - the model fitted to trial 1, with inverter pairs and XOR2s, up to
+       50 um of detour
+     - 14 ingress data inputs found no spare within reach, the three NOR2
+       pairs cost 133 to 156 ps of setup at SS, and 18 hold and 3 setup
+       misses were left
+   * - 3
+     - spare inputs as loads for the rest, 2 ps per fF, within 15 um
+     - loads bought 1.4 to 2.7 times the plan, 10 inputs still found no
+       spare and 14 missed hold, and the frozen check failed on a spare flop
+       used as a load
+   * - 4
+     - loads at 3.0 and 1.0 ps per fF, within 30 um, no flops, inputs below
+       1.5 ps
+     - every input meets hold and setup in every reading (release 1.3)
+
+The ingress data registers beside S0 and S1 bound the plan: about 70 inputs
+within 30 um of each other, where the spare groups held about 45 buffers and
+delay cells. A column of timing groups in that channel, at twice the density
+of the west band, would have given each of them a buffer near its register
+(not tried as a layout), and the plan would then need no loads.
 
 Floorplan check
 ---------------

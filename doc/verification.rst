@@ -207,6 +207,6 @@ conflicting tap-map row at the decoder, which no port can create.
 
 Timing that touches the register files rests on their typical-only Liberty,
 which the constraints derate twice as much as the cells, and on their empty
-layout, so it is an estimate. Without the input drivers that the constraints
-assume, twelve inputs miss hold at FF by up to 10.2 ps (the integration notes
-give the figures).
+layout, so it is an estimate. Every input meets hold without the input
+drivers that the constraints assume since release 1.3's hold patch, by
++1.5 ps at the least (``make input-hold``, mode shift at FF).
