@@ -321,7 +321,7 @@ INPUT_HOLD_DIR := $(BUILD)/input_hold
 INPUT_HOLD_RUN ?= a local build
 INPUT_HOLD_READINGS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(foreach drivers,assumed none,\
 	$(mode):$(corner):$(drivers))))
-.PHONY: input-hold hold-patch-plan
+.PHONY: input-hold hold-patch-plan hold-patch-plan-check
 
 # Tables of every reading: $(1) database, $(2) parasitics, $(3) folder
 define input_hold_tables
@@ -347,6 +347,7 @@ input-hold:
 PLAN_DIR := $(BUILD)/hold_patch_plan
 PLAN_NEED := 5
 PLAN_BELOW := 1.5
+PLAN_OUT ?= $(HOLD_PATCH)
 
 hold-patch-plan: eco
 	$(call input_hold_tables,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(PLAN_DIR)/input_hold)
@@ -357,7 +358,16 @@ hold-patch-plan: eco
 		PATCH_CHAINS=$(PLAN_DIR)/chains.tsv PATCH_SPARES=$(PLAN_DIR)/spares.tsv > /dev/null
 	$(PYTHON) $(FLOW_SCRIPTS)/hold_patch_plan.py --hold $(PLAN_DIR)/input_hold --chains $(PLAN_DIR)/chains.tsv \
 		--spares $(PLAN_DIR)/spares.tsv --margin $(PLAN_NEED) --below $(PLAN_BELOW) \
-		--source "release 1.2's routed design and its extracted wires" --out $(HOLD_PATCH)
+		--source "release 1.2's routed design and its extracted wires" --out $(PLAN_OUT)
+
+# The committed patch list must be the one that the plan writes from the
+# layout that this checkout builds.
+hold-patch-plan-check:
+	$(MAKE) --no-print-directory hold-patch-plan PLAN_OUT=$(PLAN_DIR)/hold_patch.tsv
+	@cmp -s $(PLAN_DIR)/hold_patch.tsv $(HOLD_PATCH) || \
+		{ diff $(HOLD_PATCH) $(PLAN_DIR)/hold_patch.tsv | head -20; \
+		echo "hold-patch-plan-check: $(HOLD_PATCH) is not the plan of this build; see above" >&2; exit 1; }
+	@echo "hold-patch-plan-check: $(HOLD_PATCH) is the plan of this build"
 
 # Sign-off. CI runs the function checks, the flow through the ECO, the early
 # check of the placed design and the project's own checks; make signoff runs
@@ -366,7 +376,7 @@ SIGNOFF_CONFIG := signoff/sarawak_tam.toml
 SIGNOFF_CORES := 8
 .PHONY: ci ci-function ci-early own-checks signoff
 
-ci: ci-function $(FINAL_STAGE) flow-check equivalence equivalence-release ci-early own-checks
+ci: ci-function $(FINAL_STAGE) flow-check equivalence ci-early own-checks
 
 ci-function:
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
@@ -390,6 +400,8 @@ own-checks: $(FINAL_STAGE)
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory input-hold
+	$(MAKE) --no-print-directory equivalence-release
+	$(MAKE) --no-print-directory hold-patch-plan-check
 
 # SIGNOFF_ARGS takes further options, such as --record after a change that
 # moves the recorded figures.
