@@ -1,20 +1,19 @@
-"""Plan the hold patch: one free spare buffer or delay cell in the chain of
-each input that misses hold without the port drivers.
+"""Plan the hold patch of a routed layout: for each input whose hold slack
+without the port drivers is low, a free spare in the input's chain, as a
+buffer, an inverter pair or a load.
 
-Reads the input hold check's tables of a layout (input_hold.tcl), the chains
-and free spares of the same layout (hold_patch_geometry.tcl), and writes the
-patch list that the metal-only change replays. The list is a generated file:
-change this script or its settings and write it again.
+Reads the layout's input hold tables (input_hold.tcl) and its chains and free
+spares (hold_patch_geometry.tcl), and writes the patch list that the hold
+patch stage replays. The list is a generated file: change this script or its
+settings and write it again.
 
-The need of an input is the delay at FF that brings its worst hold slack
-without drivers, in any mode and corner, up to the hold margin. A slack read
-at SS or TT needs that much less at FF, by the cells' delay ratio between the
-corners. Each input takes the cell and the net of its chain that cost the
-least: the route's detour to the spare and back in um, plus half a um for
-each ps bought past the need. A cell must buy the need, leave the input's
-setup slack at SS with drivers at least SETUP_KEEP_PS, and lie within
-MAX_DETOUR_UM of detour. Inputs are placed in order of their need, the
-largest first, so that they have the widest choice.
+An input's need is the delay at FF that brings its worst hold slack without
+drivers, in any mode and corner, to the hold margin. A slack read at SS or
+TT needs less at FF, by the cells' delay ratio between the corners. Inputs
+choose in order of need, the largest first. Each takes the buffer or pair,
+and the net of its chain, that buys the need at the least setup cost at SS
+and leaves the input SETUP_KEEP_PS. An input that no buffer serves takes up
+to LOADS_MAX spare inputs as loads, the nearest first.
 """
 
 import argparse
@@ -58,15 +57,14 @@ COST_SPREAD_PS = 11.3
 # Besides buffers and delay cells, a spare XOR2 passes its input A with B on
 # the tie net, and two spare inverters of one group (INVx1, or NOR2 with B on
 # the tie net) make a buffer. The second trial measured these three.
-# Where no buffer fits, free spare inputs load a net of the chain that a
-# buffer or delay cell drives: the spare's input A (or its first input that
-# is not a clock) joins the net, and its output stays open. A spare flop
-# serves no load: sign-off's frozen logic holds every register's inputs. The gain is the
-# driver's delay for each fF at FF times the pin and the stub of wire to it,
-# and the cost at SS LOAD_COST_RATIO times that. An input takes up to
-# LOADS_MAX loads. The third trial measured 3.2 to 3.9 ps a fF so reckoned
-# behind the delay cells and 1.1 to 1.2 behind BUFx2; the plan takes a
-# little less.
+# Where no buffer fits, a free spare's input A (or its first input that is
+# not a clock) joins a net of the chain that a buffer or delay cell drives,
+# and its output stays open. Spare flops serve no load, because sign-off's
+# frozen logic holds every register's inputs. The gain is the driver's delay
+# for each fF at FF times the pin and the stub of wire to it, and the cost at
+# SS LOAD_COST_RATIO times that. The third trial measured 3.2 to 3.9 ps a fF
+# so reckoned behind the delay cells and 1.1 to 1.2 behind a BUFx2, and the
+# plan takes a little less.
 LOAD_PS_PER_FF = {
     "BUFx2_ASAP7_75t_R": 1.0,
     "BUFx3_ASAP7_75t_R": 0.8,
