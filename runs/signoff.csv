@@ -10,8 +10,8 @@ sarawak_tam,exceptions,11
 sarawak_tam,hold_slack_ns,0.003045
 sarawak_tam,max_delays_ns,0.643
 sarawak_tam,period_ns,0.643
-sarawak_tam,power_mw,296.954
-sarawak_tam,setup_slack_ns,0.02233
+sarawak_tam,power_mw,297.033
+sarawak_tam,setup_slack_ns,0.022331
 sarawak_tam,synth_cells,59010
 sarawak_tam,timed_endpoints,69966
-sarawak_tam,wire_length_um,562583
+sarawak_tam,wire_length_um,564341
