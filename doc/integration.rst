@@ -3,8 +3,8 @@ Integration notes
 
 These notes are for the chip team that places three Sarawak-TAM instances, one
 per switching section. Ports and packets are in the interface specification,
-behaviour in the Sarawak-TAM specification. Figures come from run N of the run
-table, the clean-clone sign-off of the final layout (release 1.2), unless a
+behaviour in the Sarawak-TAM specification. Figures come from run O of the run
+table, the clean-clone sign-off of the final layout (release 1.3), unless a
 line names another run.
 
 Outline and pins
@@ -70,24 +70,24 @@ clk_div2 and clk_div4 are made inside and leave only as the timing of the
 north and south ports. The clock page gives the whole table per domain and
 crossing. The insertion that the neighbours must match is that of clk_fast.
 
-.. list-table:: Clock insertion from the pin, run N (ps)
+.. list-table:: Clock insertion from the pin, run O (ps)
    :header-rows: 1
 
    * - Clock
      - SS min / mean / max
      - FF min / mean / max
    * - clk_fast
-     - 291.8 / 320.7 / 334.3
-     - 172.0 / 189.8 / 201.3
+     - 291.8 / 320.8 / 334.4
+     - 172.1 / 189.8 / 201.3
    * - clk_div2
-     - 299.5 / 312.2 / 318.8
+     - 299.6 / 312.2 / 318.9
      - 177.5 / 183.5 / 191.9
    * - clk_div4
-     - 311.8 / 314.6 / 323.8
+     - 311.8 / 314.6 / 323.9
      - 177.3 / 180.5 / 187.7
    * - scan_clk (mode shift)
-     - 289.9 / 316.4 / 332.4
-     - 170.6 / 186.5 / 199.8
+     - 289.9 / 316.5 / 332.5
+     - 170.6 / 186.6 / 199.9
 
 The register files are clocked up to 29 ps ahead of the flops (clk_fast's
 minimum above is a macro clock pin at FF and an ingress capture register at
@@ -138,7 +138,7 @@ each, rows at y = 19.9, 69.9, 119.9 and 169.9 um). Each pad feeds every M9
 strap of its rail under it. With 2.2 mW for each slot memory and 1.0 mW for
 each 64 x 64 macro, as the requirements state, on top of the fakeregfile
 Liberty's own clock-pin power (about 8.4 mW a macro), sign-off's static drop
-is 2.36% on VDD and 2.49% on VSS at the bench workload's 296.95 mW (TT). The
+is 2.36% on VDD and 2.50% on VSS at the bench workload's 297.03 mW (TT). The
 block's drop thus takes 2.5 of the 3% per rail, and the chip's grid and bumps
 must stay within the rest. The feed points are in
 ``signoff/power_sources.toml``.
