@@ -301,7 +301,7 @@ clk_div4, for example with clocks of the divided waveform on the block's
 ``clk_fast`` pin and the paths between different clocks cut, as the model
 check does. In mode shift every arc is related to ``scan_clk``.
 
-.. list-table:: Clock pins in the models of run N, at an ideal clock edge (ps)
+.. list-table:: Clock pins in the models of run O, at an ideal clock edge (ps)
    :header-rows: 1
 
    * - Model
@@ -311,7 +311,7 @@ check does. In mode shift every arc is related to ``scan_clk``.
      - 275.8 to 339.2
      - 624.3
    * - func TT
-     - 204.9 to 253.2
+     - 204.9 to 253.3
      - 433.4
    * - func FF
      - 165.1 to 204.6
@@ -323,7 +323,7 @@ check does. In mode shift every arc is related to ``scan_clk``.
      - 202.6 to 252.7
      - 770.9
    * - shift FF
-     - 163.0 to 204.0
+     - 163.1 to 204.1
      - 573.8
 
 Each clock-to-output arc comes twice. The plain group holds the late delays
@@ -354,8 +354,8 @@ delay is the budget plus the late arrival at that register and its ``-min``
 delay the budget plus the early arrival. Outputs take the early arrival for
 ``-max`` and the late one for ``-min``, with the sign reversed. The arrival
 differs from corner to corner, hence one file for each mode and corner. For
-example, ingress at SS in run N gets ``-max 638.413``, which is the 290 ps budget
-plus the late arrival of 348.413 ps at the reference register.
+example, ingress at SS in run O gets ``-max 637.683``, which is the 290 ps budget
+plus the late arrival of 347.683 ps at the reference register.
 
 clk_div2 and clk_div4 are made inside the block, and a port delay against a
 generated clock would count the clock's latency up to its gate a second
