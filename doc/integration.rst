@@ -373,13 +373,13 @@ The hand-off constraints are stricter than sign-off's at the outputs. With a
 reference register, sign-off credits an output path with the clock buffers
 that its launching register shares with the reference register. The top gets
 no such credit, because the register that captures the output there shares no
-buffer inside the block. The credit is 23 to 44 ps at the egress outputs as
-at the others (func SS). Run J missed the hand-off constraints at
+buffer inside the block. The credit is 23 to 29 ps at the egress outputs and
+up to 44 ps at the others (func SS). Run J missed the hand-off constraints at
 ``eg_valid[7]`` (-9.6 ps) and ``eg_start`` at SS, so the ECO's repair now works
 to an egress budget 30 ps tighter than the specification's, and the block
 meets the hand-off constraints in both modes at every corner.
 
-.. list-table:: Worst slack on run N's layout, sign-off constraints against
+.. list-table:: Worst slack on run O's layout, sign-off constraints against
    hand-off constraints (ps, ``make handoff-check``)
    :header-rows: 1
 
@@ -387,34 +387,42 @@ meets the hand-off constraints in both modes at every corner.
      - Setup
      - Hold
    * - func SS
-     - 18.7 / 16.1
+     - 11.6 / 11.6
      - 32.3 / 32.3
    * - func TT
-     - 140.1 / 123.2
+     - 120.5 / 120.5
      - 17.3 / 17.3
    * - func FF
-     - 185.7 / 184.1
+     - 178.3 / 178.3
      - 5.2 / 5.2
    * - shift SS
      - 614.1 / 614.1
-     - 20.5 / 20.5
+     - 32.3 / 32.3
    * - shift TT
      - 623.2 / 623.2
-     - 16.3 / 16.3
+     - 17.3 / 17.3
    * - shift FF
      - 626.5 / 626.5
-     - 5.1 / 5.1
+     - 5.2 / 5.2
 
-The tightest egress outputs with the hand-off constraints are ``eg_start``
-at +16.1 ps and ``eg_valid`` at +22.2 ps (func SS). In mode func the inner
-paths have more room than the egress outputs at every corner, so the worst
-setup slack with the hand-off constraints is that of ``eg_start[2]`` (SS
-+16.1 ps, TT +123.2 ps, FF +184.1 ps), which sign-off credits with 23.3, 16.8
-and 20.1 ps of shared clock path.
+The worst setup slack in mode func is at an input that the hold patch
+delays, ``ig_data[85]`` at SS and TT and ``div_sync`` at FF, and both sets of
+constraints give it the same figure. The tightest egress outputs with the
+hand-off constraints are ``eg_start`` at +16.8 ps and ``eg_valid`` at
++23.0 ps (func SS). In mode func the inner paths have more room than the
+egress outputs at every corner, and the worst of those outputs is
+``eg_start[2]`` (SS +16.8 ps, TT +123.1 ps, FF +184.2 ps), which sign-off
+credits with 23.3, 16.8 and 24.2 ps of shared clock path. In mode shift the
+worst hold slack is now that of an inner path at every corner, the same as
+in mode func, because the patch also delays ``scan_in[13]``, which was the
+worst at SS and TT in run N (+20.5 and +16.3 ps).
 
-These slacks come from the project's own extraction, so they differ by a few
-ps from sign-off's figures. The block meets the hand-off constraints in both
-modes at every corner.
+These slacks come from the project's own extraction, so they differ from
+sign-off's figures. The worst inner path at func SS has +18.7 ps here and
++22.3 ps in sign-off. The patched ingress inputs differ more, and
+``ig_data[85]`` has +11.6 ps at SS and +120.5 ps at TT here, where sign-off
+gives it +24.4 ps and +128.9 ps. The block meets the hand-off constraints in
+both modes at every corner.
 
 Parasitics
 ~~~~~~~~~~
