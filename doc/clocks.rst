@@ -46,7 +46,7 @@ pins. The branch skips a leaf stage, so the macro is clocked ahead of the
 flops that launch into it. The driver's cell (BUFx2 to BUFx6f) is chosen at
 that point so that the macro lands as early as possible but no more than 45 ps
 before the latest register at SS, which keeps the domain's skew, macros
-included, under 60 ps. The table shows the macro pins apart: in run N they
+included, under 60 ps. The table shows the macro pins apart: in run O they
 arrive 19 ps before the registers' mean at SS and 12 ps before it at FF. Run
 record 007 gives the hold cells that this saved.
 
@@ -94,10 +94,10 @@ folder.
 
 .. include:: clock_table.rst
 
-The worst crossing in run N is 24.2 ps at SS, from the clk_div2 lockup latch
+The worst crossing in run O is 24.2 ps at SS, from the clk_div2 lockup latch
 at the end of scan chain 15 into the clk_div4 reset synchronizer, well inside
 the 60 ps cap. scan_clk has no insertion cap, and its skew over all 16,112
-sinks is the same 42.5 ps as clk_fast's, which the early ingress and macro
+sinks is the same 42.6 ps as clk_fast's, which the early ingress and macro
 branches set (run K, before the ingress branches: 28 ps).
 
 Dividers
