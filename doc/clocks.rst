@@ -137,7 +137,7 @@ power-on, at each of the four phase offsets outside reset, with a single
 domain in reset, and as direct loads under all three resets. It then checks
 mode shift and the ticks for the clk_fast logic.
 
-``make divider-netlist-sim`` runs run N's routed netlist, the whole block
+``make divider-netlist-sim`` runs run O's routed netlist, the whole block
 driven from its pins, for 410 clk_fast cycles at SS and again at FF. The
 delays come from SDF written from the routed database with the same
 extraction as the clock table, using the mean of early and late delays. The
@@ -148,7 +148,7 @@ sync pulses: a load at power-on, a pause from each of the four offsets, and
 loads from the three other offsets. Inputs change a quarter period after the
 watched clk_fast edge. Both benches pass.
 
-.. list-table:: Divider simulations of run N, shortest levels and worst rising-edge offset (ps)
+.. list-table:: Divider simulations of run O, shortest levels and worst rising-edge offset (ps)
    :header-rows: 1
 
    * - Run
@@ -163,9 +163,9 @@ watched clk_fast edge. Both benches pass.
      - 0.0 / 0.0
    * - netlist, SS
      - flops
-     - 319.9 / 966.1
+     - 316.5 / 969.5
      - 324.7 / 2,247.3
-     - 8.2 / 5.6
+     - 8.4 / 6.2
    * - netlist, SS
      - gate outputs
      - 316.3 / 969.7
@@ -173,9 +173,9 @@ watched clk_fast edge. Both benches pass.
      - not judged
    * - netlist, FF
      - flops
-     - 319.0 / 967.0
+     - 319.6 / 966.4
      - 319.0 / 2,253.0
-     - 6.3 / 9.2
+     - 6.4 / 9.3
    * - netlist, FF
      - gate outputs
      - 316.2 / 969.8
@@ -196,15 +196,15 @@ prints, in part:
    sink: sync first sampled at edge 194 (load, offset 1), both clocks rose at edge 202
    sink: sync first sampled at edge 264 (load, offset 2), both clocks rose at edge 272
    sink: sync first sampled at edge 335 (load, offset 3), both clocks rose at edge 343
-   FIGURE delay_from_port_ps clk_fast_sink 319.1 clk_div2_gate 162.7 clk_div2_sink 310.9 clk_div4_gate 227.5 clk_div4_sink 313.5
-   FIGURE clk_div2 sink rising_edges 183 high_min_ps 319.9 high_max_ps 319.9 low_min_ps 966.1 align_worst_ps 8.2
-   FIGURE clk_div4 sink rising_edges 90 high_min_ps 324.7 high_max_ps 324.7 low_min_ps 2247.3 align_worst_ps 5.6
+   FIGURE delay_from_port_ps clk_fast_sink 319.7 clk_div2_gate 162.7 clk_div2_sink 311.3 clk_div4_gate 227.5 clk_div4_sink 313.5
+   FIGURE clk_div2 sink rising_edges 183 high_min_ps 316.5 high_max_ps 316.5 low_min_ps 969.5 align_worst_ps 8.4
+   FIGURE clk_div4 sink rising_edges 90 high_min_ps 324.7 high_max_ps 324.7 low_min_ps 2247.3 align_worst_ps 6.2
    DIVIDER PASS
 
 .. figure:: ../runs/pictures/divider_netlist.png
    :width: 640
 
-   Run N's routed netlist at SS around the fourth sync pulse, which finds the
+   Run O's routed netlist at SS around the fourth sync pulse, which finds the
    counter three cycles ahead. Both divided clocks pause and rise again with
    clk_fast at its flop (dotted lines) at edge 145. Drawn by ``make
    divider-picture`` from the simulation's VCD.
