@@ -79,18 +79,18 @@ lists are written again for the scan shift simulation.
 Insertion and skew
 ------------------
 
-``make clock-report`` reads the routed and ECO-repaired database in four
-sessions, one for each mode and corner, since a generated clock's latency
-mixes the corners when both are loaded. Each session extracts the wires and
-reads every flop, latch and macro clock pin that a clock reaches. Insertion is
-the mean of the early and late arrival of the rising clock edge with the
-derates taken off. A crossing's figure is the insertion at the capturing clock
-pin less that at the launching one, over every timed path between the two
-clocks, and the table gives the pair with the largest difference. Paths that
-start or end at a port have only one clock pin, so they are counted apart.
-The target fails when a figure is over its cap, and ``make signoff`` runs it.
-``make clock-table CLOCK_RUN="run X"`` writes the same table into this
-folder.
+``make clock-report`` reads the final database (the ECO-repaired layout with
+the hold patch) in four sessions, one for each mode and corner, since a
+generated clock's latency mixes the corners when both are loaded. Each
+session extracts the wires and reads every flop, latch and macro clock pin
+that a clock reaches. Insertion is the mean of the early and late arrival of
+the rising clock edge with the derates taken off. A crossing's figure is the
+insertion at the capturing clock pin less that at the launching one, over
+every timed path between the two clocks, and the table gives the pair with
+the largest difference. Paths that start or end at a port have only one clock
+pin, so they are counted apart. The target fails when a figure is over its
+cap, and ``make signoff`` runs it. ``make clock-table CLOCK_RUN="run X"``
+writes the same table into this folder.
 
 .. include:: clock_table.rst
 
