@@ -675,8 +675,11 @@ and 36.6 for an HB1, 20.1 and 52.6 for an HB2, and 35 to 47 and 86 to 110
 for HB3 and HB4. The load's capacitance is the pin's 0.6 fF and 0.2 fF for
 each um of stub. The 5.4 and 11.3 ps are the spread of the fits, taken
 against the input. Every input keeps at least 15 ps of setup at SS by the
-plan, a buffer may add at most 50 um of route, and a load lies within 30 um
-of its net. The inputs with the largest need choose first.
+plan's estimate, a buffer may add at most 50 um of route, and a load lies
+within 30 um of its net. The inputs with the largest need choose first. On
+the patched layout the least setup at SS is +11.6 ps (``ig_data[85]``, whose
+XOR2 cost 7 ps more than the plan's estimate), with the drivers and the
+hand-off parasitics.
 
 .. list-table:: The hold patch, 94 inputs
    :header-rows: 1

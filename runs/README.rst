@@ -203,3 +203,29 @@ the standard-cell area.
      - 0
      - 10,995
      - ``011-spare-cells.rst``
+   * - O trials
+     - 3dd5a44
+     - three trials of the hold patch on run N's layout, judged by the
+       input hold check and the frozen check: delay cells planned from the
+       kit's tables (22 inputs missed setup at SS, up to -73.2 ps), a fitted
+       model with inverter pairs (14 inputs unserved), and spare inputs as
+       loads (a spare flop failed the frozen check)
+     - -73.2 (inputs, own reading)
+     -
+     - -1.2 (inputs without drivers)
+     -
+     - 0
+     - 10,995
+     - ``012-hold-patch.rst``
+   * - O
+     - 3dd5a44
+     - metal-only hold patch of run N's layout (94 inputs, 115 spares, 197
+       nets routed again); whole ``make signoff`` from a clean clone and the
+       release run (release 1.3)
+     - +22.3
+     - 0
+     - +3.0
+     - 94 over adjusted capacity (run N's global route)
+     - 0
+     - 10,995
+     - ``012-hold-patch.rst``
