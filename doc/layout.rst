@@ -609,8 +609,9 @@ ideal or a strong driver, it does not. The base layers stay those of release
 hand-off parasitics, the sign-off constraints once as they are and once
 without their ``set_driving_cell`` line, each mode at SS, TT and FF. It lists
 each input's setup and hold slack and the register that captures its worst
-hold path, and fails on any miss. On release 1.2's layout it failed as
-follows.
+hold path, and fails on any miss, and on a table that is missing or holds an
+unreadable slack (seen with one slack replaced by a letter). On release
+1.2's layout it failed as follows.
 
 .. list-table:: Inputs short of hold without drivers, release 1.2's layout
    :header-rows: 1
