@@ -342,8 +342,9 @@ input-hold:
 		$(foreach reading,$(INPUT_HOLD_READINGS),--table $(reading)=$(INPUT_HOLD_DIR)/$(subst :,_,$(reading)).tsv)
 
 # The hold patch's plan, written to flow/hold_patch.tsv from release 1.2's
-# routed design (the ECO variant) and its extracted wires: the inputs that
-# miss hold there without the drivers, their chains and the free spares
+# routed design (the ECO variant) and its extracted wires: the inputs whose
+# hold slack without the drivers is below PLAN_BELOW (ps), their chains and
+# the free spares
 PLAN_DIR := $(BUILD)/hold_patch_plan
 PLAN_NEED := 5
 PLAN_BELOW := 1.5

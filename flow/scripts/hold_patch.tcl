@@ -84,19 +84,25 @@ proc spare_pins {inst {pin A}} {
     return [list $input $output]
 }
 
+# Takes a spare's input off its tie net and returns the tie net, which stays
+# dont_touch for the spares that remain on it
+proc untie {spare input} {
+    set tie [$input getNet]
+    $tie setDoNotTouch 0
+    $spare setDoNotTouch 0
+    $input disconnect
+    $tie setDoNotTouch 1
+    return $tie
+}
+
 # Connects a spare's input A to net and its output to a new net, and returns
-# the new net and the tie net that A left, which stays dont_touch for the
-# spares that remain on it
+# the new net and the tie net that A left
 proc insert_spare {spare net new_name} {
     lassign [spare_pins $spare A] spare_in spare_out
     if {[[ord::get_db_block] findNet $new_name] ne "NULL"} {
         error "hold_patch: net $new_name exists already"
     }
-    set tie [$spare_in getNet]
-    $tie setDoNotTouch 0
-    $spare setDoNotTouch 0
-    $spare_in disconnect
-    $tie setDoNotTouch 1
+    set tie [untie $spare $spare_in]
     set old_out [$spare_out getNet]
     if {$old_out ne "NULL"} {
         $spare_out disconnect
@@ -122,11 +128,7 @@ foreach row $rows {
     # A load: the spare's input joins the net, its output stays open.
     if {[dict get $row use] eq "load"} {
         lassign [spare_pins $spare [dict get $row pin]] spare_in spare_out
-        set tie [$spare_in getNet]
-        $tie setDoNotTouch 0
-        $spare setDoNotTouch 0
-        $spare_in disconnect
-        $tie setDoNotTouch 1
+        set tie [untie $spare $spare_in]
         $spare_in connect $net
         dict set touched [$net getName] $net
         dict set touched [$tie getName] $tie
