@@ -58,7 +58,7 @@ PLACE_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl post_global_place.
 CTS_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,clock_tree.tcl cts.tcl ingress_clock.tcl scan_order.tcl modes.tcl \
 	spares.tcl spare_keep_outs.tcl)
 ROUTE_SCRIPTS = $(TOOLS_DIR)/finish_route.tcl $(FLOW_SCRIPTS)/global_route.tcl
-FINAL_SCRIPTS = $(FLOW_SCRIPTS)/final.tcl
+FINAL_SCRIPTS = $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/merge_gds.py
 FLOW_SETTINGS = $(FLOW_HOME) $(FLOW_CORES) $(FLOW_TOOL_ARGS)
 
 .PHONY: synth floorplan place cts route final eco clean check-floorplan pictures
@@ -137,6 +137,24 @@ do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) 5_route.odb.def
 
+# Merged GDS of a flow variant, from its final DEF and the cells' layouts.
+# The flow's own merge step writes the time of writing into the library and
+# every structure, so two builds of one layout gave two files. The project's
+# script writes the same GDS with those stamps at zero.
+GDS_SETTINGS_VARS := GDS_FILES GDS_ALLOW_EMPTY GDS_LAYER_MAP KLAYOUT_CMD DESIGN_NAME
+# $(1) flow variant
+define merge_gds
+	$(ORFS) FLOW_VARIANT=$(1) do-klayout_tech do-klayout
+	$(ORFS) FLOW_VARIANT=$(1) $(addprefix print-,$(GDS_SETTINGS_VARS)) \
+		| sed -n "s/^\([A-Z_]*\): \(.*\)$$/export \1='\2'/p" > $(FLOW_DIR)/objects/asap7/sarawak_tam/$(1)/gds_settings.sh
+	source $(FLOW_DIR)/objects/asap7/sarawak_tam/$(1)/gds_settings.sh && \
+	$$KLAYOUT_CMD -zz -rd design_name=$$DESIGN_NAME -rd in_def=$(FLOW_DIR)/results/asap7/sarawak_tam/$(1)/6_final.def \
+		-rd in_files="$$GDS_FILES" -rd layer_map="$$GDS_LAYER_MAP" \
+		-rd tech_file=$(FLOW_DIR)/objects/asap7/sarawak_tam/$(1)/klayout.lyt \
+		-rd out_file=$(FLOW_DIR)/results/asap7/sarawak_tam/$(1)/6_final.gds \
+		-r $(FLOW_SCRIPTS)/merge_gds.py 2>&1 | tee $(FLOW_DIR)/logs/asap7/sarawak_tam/$(1)/6_1_merge.log
+endef
+
 # Final database, DEF and netlist for sign-off, the merged GDS and a picture
 final: route
 	$(call stage,final,$(RESULTS)/6_final.gds,$(RESULTS)/route.inputs.sha256 $(FLOW_INPUTS) $(FINAL_SCRIPTS),$(FLOW_SETTINGS))
@@ -145,7 +163,7 @@ final: route
 do-final:
 	$(ORFS) clean_finish
 	$(ORFS) do-final
-	$(ORFS) do-gds
+	$(call merge_gds,base)
 
 # A small picture of the routed design, for the README
 .PHONY: picture-final
@@ -160,13 +178,13 @@ ECO_RESULTS := $(FLOW_DIR)/results/asap7/sarawak_tam/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
 eco: final
-	$(call stage,eco,$(ECO_RESULTS)/6_final.gds,$(RESULTS)/final.inputs.sha256 $(ROOT)/flow/scripts/eco.tcl $(FLOW_SCRIPTS)/modes.tcl,$(FLOW_SETTINGS))
+	$(call stage,eco,$(ECO_RESULTS)/6_final.gds,$(RESULTS)/final.inputs.sha256 $(ROOT)/flow/scripts/eco.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/merge_gds.py,$(FLOW_SETTINGS))
 
 do-eco:
 	rm -rf $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(ECO_RESULTS)
 	$(ECO_ORFS) do-6_final.sdc do-6_report
-	$(ECO_ORFS) do-gds
+	$(call merge_gds,eco)
 
 # Hold patch: a metal-only change of release 1.2's routed design (the ECO
 # variant), which connects spare cells into the chains of the inputs that
@@ -179,7 +197,7 @@ HOLD_PATCH := $(ROOT)/flow/hold_patch.tsv
 .PHONY: hold-patch do-hold_patch
 
 hold-patch: eco
-	$(call stage,hold_patch,$(PATCH_RESULTS)/6_final.gds,$(ECO_RESULTS)/eco.inputs.sha256 $(HOLD_PATCH) $(FLOW_SCRIPTS)/hold_patch.tcl $(TOOLS_DIR)/finish_route.tcl,$(FLOW_SETTINGS))
+	$(call stage,hold_patch,$(PATCH_RESULTS)/6_final.gds,$(ECO_RESULTS)/eco.inputs.sha256 $(HOLD_PATCH) $(FLOW_SCRIPTS)/hold_patch.tcl $(TOOLS_DIR)/finish_route.tcl $(FLOW_SCRIPTS)/merge_gds.py,$(FLOW_SETTINGS))
 	$(PYTHON) $(ROOT)/flow/scripts/power_sources.py $(FINAL_RESULTS)/6_final.def $(FLOW_DIR)/power_sources.toml
 	@cmp -s $(FLOW_DIR)/power_sources.toml $(ROOT)/signoff/power_sources.toml || \
 		echo "note: signoff/power_sources.toml differs from the routed layout's; copy $(FLOW_DIR)/power_sources.toml over it"
@@ -189,7 +207,7 @@ do-hold_patch:
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/hold_patch.tcl RUN_LOG_NAME_STEM=8_hold_patch \
 		PATCH_RESULTS_DIR=$(PATCH_RESULTS) HOLD_PATCH=$(HOLD_PATCH)
 	$(PATCH_ORFS) do-6_final.sdc do-6_report
-	$(PATCH_ORFS) do-gds
+	$(call merge_gds,hold_patch)
 
 # The final layout, which the reports, the own checks, the hand-off views and
 # sign-off read
