@@ -211,6 +211,7 @@ do-hold_patch:
 
 # The final layout, which the reports, the own checks, the hand-off views and
 # sign-off read
+FINAL_VARIANT := hold_patch
 FINAL_RESULTS := $(PATCH_RESULTS)
 FINAL_ORFS = $(PATCH_ORFS)
 FINAL_STAGE := hold-patch
@@ -393,13 +394,17 @@ hold-patch-plan-check:
 # the whole sign-off on the final layout after the same own checks.
 SIGNOFF_CONFIG := signoff/sarawak_tam.toml
 SIGNOFF_CORES := 8
-.PHONY: ci ci-function ci-early own-checks signoff
+.PHONY: ci ci-function ci-early ci-rebuilt own-checks signoff
 
-ci: ci-function $(FINAL_STAGE) flow-check equivalence ci-early own-checks
+ci: ci-function $(FINAL_STAGE) flow-check equivalence ci-early own-checks ci-rebuilt
 
 ci-function:
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
 		--out build/signoff/ci_function
+
+# The committed hand-off views against the ones that the own checks just built
+ci-rebuilt: own-checks
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only rebuilt --out build/signoff/ci_rebuilt
 
 ci-early: place
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb.def \
@@ -569,10 +574,18 @@ HANDOFF_CORNERS := slow fast typical
 HANDOFF_THREADS := 3
 corner_tag = $(patsubst $(1):%,%,$(filter $(1):%,slow:ss fast:ff typical:tt))
 corner_name = $(patsubst $(1):%,%,$(filter $(1):%,slow:SS fast:FF typical:TT))
-HANDOFF_RUN = $(FINAL_ORFS) NUM_CORES=$(HANDOFF_THREADS) run HANDOFF_DIR=$(HANDOFF) \
+HANDOFF_RUN = $(HANDOFF_TOOL_ENV) $(FINAL_ORFS) NUM_CORES=$(HANDOFF_THREADS) run HANDOFF_DIR=$(HANDOFF) \
 	HANDOFF_ODB=$(FINAL_RESULTS)/6_final.odb
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-update
+
+# Views in the repository, and those kept out of it by size (listed in the
+# manifest)
+HANDOFF_COMMITTED := $(ROOT)/handoff
+HANDOFF_KEPT = sarawak_tam.lef \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach tag,ss tt ff,sarawak_tam_$(mode)_$(tag).lib sarawak_tam_$(mode)_$(tag).sdc))
+HANDOFF_BUILT_ONLY := sarawak_tam.gds sarawak_tam.v sarawak_tam_sim.v sarawak_tam.spef
+HANDOFF_MANIFEST := sarawak_tam_manifest.tsv
 
 # $(1) mode, $(2) corner
 define handoff_timing
@@ -581,14 +594,18 @@ define handoff_timing
 		HANDOFF_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1)_$(2).tsv
 	$(PYTHON) $(FLOW_SCRIPTS)/handoff_sdc.py --constraints $(ROOT)/constraints/sarawak_tam_$(1).sdc \
 		--name constraints/sarawak_tam_$(1).sdc --arrivals $(HANDOFF_WORK)/arrivals_$(1)_$(2).tsv \
-		--mode $(1) --corner $(call corner_name,$(2)) --out $(HANDOFF)/sarawak_tam_$(1)_$(call corner_tag,$(2)).sdc
+		--mode $(1) --corner $(call corner_name,$(2)) --variant $(FINAL_VARIANT) \
+		--out $(HANDOFF)/sarawak_tam_$(1)_$(call corner_tag,$(2)).sdc
 	$(HANDOFF_RUN) RUN_SCRIPT=$(FLOW_SCRIPTS)/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_model_$(1)_$(2) \
 		HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF)/sarawak_tam_$(1)_$(call corner_tag,$(2)).sdc \
 		HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model_$(1)_$(2).sdc \
 		HANDOFF_LIBRARY=sarawak_tam_$(1)_$(call corner_tag,$(2)) \
-		HANDOFF_LIB=$(HANDOFF)/sarawak_tam_$(1)_$(call corner_tag,$(2)).lib
+		HANDOFF_LIB=$(HANDOFF_WORK)/sarawak_tam_$(1)_$(call corner_tag,$(2)).lib
 	$(if $(HANDOFF_MODEL_FIX),$(HANDOFF_MODEL_FIX) --sdc $(HANDOFF_WORK)/model_$(1)_$(2).sdc \
-		--lib $(HANDOFF)/sarawak_tam_$(1)_$(call corner_tag,$(2)).lib)
+		--lib $(HANDOFF_WORK)/sarawak_tam_$(1)_$(call corner_tag,$(2)).lib)
+	$(PYTHON) $(FLOW_SCRIPTS)/handoff_view.py --body $(HANDOFF_WORK)/sarawak_tam_$(1)_$(call corner_tag,$(2)).lib \
+		--title "timing model, mode $(1), corner $(call corner_name,$(2))" --variant $(FINAL_VARIANT) \
+		--out $(HANDOFF)/sarawak_tam_$(1)_$(call corner_tag,$(2)).lib
 
 endef
 
@@ -596,8 +613,21 @@ handoff: $(FINAL_STAGE)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK)
 	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/sarawak_tam.gds
-	$(HANDOFF_RUN) RUN_SCRIPT=$(FLOW_SCRIPTS)/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views
+	$(HANDOFF_RUN) RUN_SCRIPT=$(FLOW_SCRIPTS)/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views \
+		HANDOFF_LEF=$(HANDOFF_WORK)/sarawak_tam.lef
+	$(PYTHON) $(FLOW_SCRIPTS)/handoff_view.py --body $(HANDOFF_WORK)/sarawak_tam.lef \
+		--title "abstract" --variant $(FINAL_VARIANT) --out $(HANDOFF)/sarawak_tam.lef
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(mode),$(corner))))
+	$(PYTHON) $(FLOW_SCRIPTS)/handoff_manifest.py --dir $(HANDOFF) --variant $(FINAL_VARIANT) \
+		--out $(HANDOFF)/$(HANDOFF_MANIFEST) $(HANDOFF_BUILT_ONLY)
+
+# The committed copies for a release: the views that suit a repository and
+# the manifest of the others. Sign-off compares each with the build.
+handoff-update:
+	@test -f $(HANDOFF)/$(HANDOFF_MANIFEST) || { echo "handoff-update: run make handoff first" >&2; exit 1; }
+	mkdir -p $(HANDOFF_COMMITTED)
+	rm -f $(HANDOFF_COMMITTED)/*
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_KEPT) $(HANDOFF_MANIFEST)) $(HANDOFF_COMMITTED)/
 
 # The hand-off constraints are timed against the sign-off constraints on the
 # routed block, and the timing model in a wrapper against the routed block.

@@ -103,3 +103,21 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "$build/flow/power_sources.toml"
+
+# Hand-off views kept in the repository, and the manifest of those kept out
+# of it, against the ones that make handoff builds from the final layout
+[[rebuilt]]
+committed = "handoff/sarawak_tam.lef"
+built = "$build/handoff/sarawak_tam.lef"
+
+[[rebuilt]]
+committed = "handoff/sarawak_tam_*.lib"
+built = "$build/handoff/sarawak_tam_*.lib"
+
+[[rebuilt]]
+committed = "handoff/sarawak_tam_*.sdc"
+built = "$build/handoff/sarawak_tam_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/sarawak_tam_manifest.tsv"
+built = "$build/handoff/sarawak_tam_manifest.tsv"

@@ -12,7 +12,7 @@ read_db $::env(HANDOFF_ODB)
 # Abstract
 # Every layer that the block uses is blocked over the whole die, so the top
 # reaches the block only at its pins, and the supply only on the M9 straps.
-write_abstract_lef -bloat_occupied_layers $out/sarawak_tam.lef
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
 
 # Netlists
 # The physical netlist keeps every cell and the supply connections. The
