@@ -235,51 +235,85 @@ Hand-off views
 --------------
 
 The views of the block come from the final layout (the hold patch variant
-of the flow, whose DEF and GDS sign-off reads). ``make handoff`` builds them into
-``build/handoff/`` in about 70 s, and ``make handoff-check`` compares
-them with the layout in about a minute. Both targets take the layout as
-they find it, so a rebuilt layout needs only the two commands again. There
-are timing views for SS, TT and FF. Each is written in a session of its own
-corner, because with several corners loaded the fast view takes the slow
-corner's clock arrivals and hides hold misses at the top.
+of the flow, whose DEF and GDS sign-off reads). A release holds them in
+``handoff/``, except the four that are too large for a repository, which
+``handoff/sarawak_tam_manifest.tsv`` lists with their size and SHA-256.
+``make handoff`` builds every view and the manifest into ``build/handoff/``
+in about 80 s, and every sign-off run compares the committed files with
+those (its ``rebuilt`` check), so a clean checkout of a release tells
+whether the views at hand are the ones that were signed off. ``make
+handoff-check`` compares the built views with the layout in about a minute.
+There are timing views for SS, TT and FF. Each is written in a session of
+its own corner, because with several corners loaded the fast view takes the
+slow corner's clock arrivals and hides hold misses at the top.
+
+Every committed view opens with a comment that names the make target, the
+database and the flow variant it was made from. None holds a date, host,
+user or absolute path, so a rebuild of the same commit gives the same files.
+``make handoff`` made every file in the table. The committed views and the
+sizes are from run P (release 1.4), whose layout is release 1.3's.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - File
+     - In the repository
      - Contents
      - Made from
-   * - ``sarawak_tam.gds``
-     - merged layout
-     - a copy of the GDS that sign-off reads
    * - ``sarawak_tam.lef``
+     - ``handoff/`` (217 KB)
      - abstract with the size, the pins and their layers, the supply pins on
        M9 and the obstructions
      - the routed database
    * - ``sarawak_tam_func_ss.lib``, ``sarawak_tam_func_tt.lib``,
        ``sarawak_tam_func_ff.lib``
+     - ``handoff/`` (3.9 MB each)
      - timing model in mode func
      - the routed database and its parasitics, with the hand-off constraints
        of the same corner
    * - ``sarawak_tam_shift_ss.lib``, ``sarawak_tam_shift_tt.lib``,
        ``sarawak_tam_shift_ff.lib``
+     - ``handoff/`` (3.9 MB each)
      - timing model in mode shift
      - as above
-   * - ``sarawak_tam.v``
-     - physical netlist, with every cell and the supply connections
-     - the routed database
-   * - ``sarawak_tam_sim.v``
-     - simulation netlist, without fillers, decaps and taps
-     - the routed database
-   * - ``sarawak_tam.spef``
-     - parasitics of every net
-     - extraction of the routed database with the kit's rules
    * - ``sarawak_tam_func_ss.sdc``, ``sarawak_tam_func_tt.sdc``,
        ``sarawak_tam_func_ff.sdc``, ``sarawak_tam_shift_ss.sdc``,
        ``sarawak_tam_shift_tt.sdc``, ``sarawak_tam_shift_ff.sdc``
+     - ``handoff/`` (4 to 7 KB each)
      - constraints that stand alone, one file for each mode and corner
      - the sign-off constraints and the clock arrivals of the routed
        database, by ``flow/scripts/handoff_sdc.py``
+   * - ``sarawak_tam_manifest.tsv``
+     - ``handoff/``
+     - file name, size in bytes and SHA-256 of the four views below
+     - the built views, by ``flow/scripts/handoff_manifest.py``, which fails
+       on a missing or empty view
+   * - ``sarawak_tam.gds``
+     - manifest only (99.2 MB)
+     - merged layout
+     - a copy of the GDS that sign-off reads
+   * - ``sarawak_tam.v``
+     - manifest only (16.5 MB)
+     - physical netlist, with every cell and the supply connections
+     - the routed database
+   * - ``sarawak_tam_sim.v``
+     - manifest only (9.1 MB)
+     - simulation netlist, without fillers, decaps and taps
+     - the routed database
+   * - ``sarawak_tam.spef``
+     - manifest only (87.3 MB)
+     - parasitics of every net
+     - extraction of the routed database with the kit's rules
+
+The manifest's generator stops with exit 1 on a view that is missing or
+empty, as it was seen to do in a folder without the GDS and with an empty
+SPEF. The header's writer stops the same way on an empty LEF.
+
+To simulate the block the top also needs the models of the register files,
+which are committed in ``macros/`` (``fakeregfile_128x64.sv``,
+``fakeregfile_64x64.sv`` and ``regfile_core.sv``), and the kit's cell models.
+The feed points of the supply that the block was analysed with are in
+``signoff/power_sources.toml``, which sign-off also compares with the layout.
 
 The register files have no layout in the kit, so their cells in the GDS are
 empty and the chip must merge its own view of ``fakeregfile_128x64`` and
@@ -484,8 +518,6 @@ Not built or not checked
 - The reset inputs are left out of the model check. Their bound in the
   constraints ignores the clock latency, which a model cannot express, so the
   model gives them a recovery arc against ``clk_fast`` instead.
-- The hand-off constraints are not committed, since their numbers follow each
-  layout. They are rebuilt with the other views.
 - The top needs no input driver of its own for hold. Release 1.2 missed hold
   at 61 inputs when read without the drivers that the sign-off constraints
   assume (``BUFx2_ASAP7_75t_R``), by up to 13.1 ps at ``ig_valid[2]`` in

@@ -63,6 +63,12 @@ Build
      - share of SLVT cells in the routed design
    * - ``make pictures``
      - pictures of the floorplan and of the placed design
+   * - ``make handoff``
+     - the hand-off views of the final layout and the manifest of those that
+       stay out of the repository, in ``build/handoff/``
+   * - ``make handoff-update``
+     - copies the built LEF, timing models, constraints and manifest into
+       ``handoff/``
    * - ``make clean``
      - removes the results
 
@@ -70,6 +76,19 @@ Results go under ``build/``, a database and a DEF for each stage. A stage is
 redone only when the content of its inputs or its settings changes, and the
 hash of its inputs is kept beside its result. Synthesis and the flow each run
 on 8 threads.
+
+The merged GDS of each flow variant is written by ``flow/scripts/merge_gds.py``
+in KLayout, with the time stamps of the library and of every structure at
+zero. The flow's own merge step writes the time of writing there, so two
+builds of one layout gave two GDS files that differed only in those stamps.
+
+The committed hand-off views in ``handoff/`` must be those of the layout that
+a release signs off, since sign-off compares them with the ones that ``make
+handoff`` builds. After any change that moves the final layout, its
+constraints or the hand-off scripts, run ``make handoff`` and then ``make
+handoff-update``, and commit ``handoff/`` with the change, before the release
+run. CI builds the views and runs sign-off's comparison on them, but never
+copies them.
 
 Die size
 --------
