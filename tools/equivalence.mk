@@ -57,33 +57,3 @@ $(EQ_EXE) --config job.yaml 2>&1 | tee run.log || status=$$?; \
 echo "$(EQ_EXE): exit $$status after $$((SECONDS - start)) s, in $$dir"; \
 exit $$status
 endef
-
-# Release proof: a changed layout netlist against a released one, gate level
-# against gate level. The register files are Liberty cells in both, so they
-# are compared at their pins and no boxes file is needed. The scan outputs
-# stay, since both netlists drive them.
-EQ_RELEASE_JOB := $(TOOLS_DIR)/eqcheck_release_job.yaml
-EQ_RELEASE_BUDGET_S := 300
-
-# Proof of netlist $(2) against the released netlist $(1) in folder $(3)
-# The libraries are the flow's own slow set, so no synthesis is needed first.
-define EQ_RELEASE_PROVE
-set -e; start=$$SECONDS; dir=$$(realpath -m $(3)); \
-for netlist in $(1) $(2); do \
-	[ -s $$netlist ] || { echo "$(EQ_EXE): no netlist $$netlist" >&2; exit 1; }; \
-done; \
-rm -rf $$dir; mkdir -p $$dir/in; \
-printf 'reference %s\nnetlist %s\n' $$(realpath $(1)) $$(realpath $(2)) > $$dir/netlists.txt; \
-cp $$(realpath $(1)) $$dir/in/ref.v; cp $$(realpath $(2)) $$dir/in/net.v; \
-slow_libs=$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); \
-[ -n "$$slow_libs" ] || { echo "$(EQ_EXE): the flow gives no SLOW_LIB_FILES" >&2; exit 1; }; \
-libraries=$$(printf "'%s', " $$(realpath $$slow_libs)); \
-clocks=$$(printf "'%s', " $(EQ_CLOCKS)); \
-sed -e "s|@TOP@|$(EQ_TOP)|" -e "s|@LIBERTY@|$${libraries%, }|" -e "s|@CLOCKS@|$${clocks%, }|" \
-	-e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_RELEASE_BUDGET_S)|" \
-	$(EQ_RELEASE_JOB) > $$dir/job.yaml; \
-cd $$dir; status=0; \
-$(EQ_EXE) --config job.yaml 2>&1 | tee run.log || status=$$?; \
-echo "$(EQ_EXE): exit $$status after $$((SECONDS - start)) s, in $$dir"; \
-exit $$status
-endef
