@@ -320,8 +320,8 @@ close $order_list
 
 # scan_en
 # The swap put every SE pin on scan_en, and placement or the resize step's repair_design
-# buffers that net. Check that each SE pin still follows the port, through buffers and
-# inverter pairs.
+# buffers that net, with clock inverters among its cells. Check that each SE pin still
+# follows the port, through buffers and inverter pairs.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set inverted [dict create [$scan_enable getName] 0]
 foreach inst $order {
@@ -329,10 +329,14 @@ foreach inst $order {
   set path {}
   while { ![dict exists $inverted [$net getName]] } {
     set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]] } {
-      error "scan_stitch: SE of [$inst getName] does not come from scan_en"
+    if { $driver == "NULL" } {
+      error "scan_stitch: SE of [$inst getName] does not come from scan_en (net [$net getName] has no driver)"
     }
-    lappend path [list [$net getName] [string match INV* [[[$driver getInst] getMaster] getName]]]
+    if { ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]] } {
+      error "scan_stitch: SE of [$inst getName] does not come from scan_en\
+        ([[$driver getInst] getName], [[[$driver getInst] getMaster] getName], drives [$net getName])"
+    }
+    lappend path [list [$net getName] [regexp {^(INV|CKINV)} [[[$driver getInst] getMaster] getName]]]
     set net [[[$driver getInst] findITerm A] getNet]
   }
   set parity [dict get $inverted [$net getName]]
