@@ -106,6 +106,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
 export CTS_ARGS = -buf_list "BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
                   $(CTS_TOOL_ARGS)
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# Behind a port gate, whose ICGx1 alone gives a register-file clock pin an
+# edge of about 320 ps at SS
+export MACRO_GATED_BUFFER = BUFx6f_ASAP7_75t_L
 # Each macro branch has a driver on a trunk net of the register tree. These
 # cells have small inputs, so that the trunks keep the timing that the tree
 # was balanced for.

@@ -9,7 +9,8 @@ set_wire_rc -clock -layer M5
 # Register files
 # Their clock pins are taken off here, and each macro gets a branch of its
 # own, clocked ahead of the flops, once the register tree is built
-# (POST_CTS_TCL).
+# (POST_CTS_TCL). A pin behind a port gate keeps its gate, whose clock input
+# is taken off instead, so that the gate joins the macro's branch.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -19,11 +20,23 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {[[$iterm getMTerm] getName] ni {rclk wclk}} {
             continue
         }
-        if {[$iterm getNet] eq "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
             continue
         }
-        lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
-        $iterm disconnect
+        set driver [$net getFirstOutput]
+        set gate ""
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate [$driver getInst]
+        }
+        if {$gate ne ""} {
+            [$gate findITerm CLK] disconnect
+            lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$gate getName]]
+        } else {
+            $iterm disconnect
+            lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] ""]
+        }
     }
 }
-puts "clock_tree: [llength $::macro_clock_pins] macro clock pins taken off the clock nets"
+set gated [llength [lsearch -all -index 2 -not -exact $::macro_clock_pins ""]]
+puts "clock_tree: [llength $::macro_clock_pins] macro clock pins taken off the clock nets, $gated of them behind a gate"

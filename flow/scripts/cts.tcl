@@ -28,6 +28,12 @@ proc clock_domain {net} {
 }
 
 # Leaves of the clk_fast register tree, by the place of their driver
+# A branch starts two buffer stages above a leaf, so leaves behind a
+# register gate, with a gate in those stages, are left out.
+proc buffer_driven {net} {
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]}]
+}
 set leaves {}
 set seen {}
 foreach inst [$block getInsts] {
@@ -41,6 +47,9 @@ foreach inst [$block getInsts] {
     dict set seen [$net getName] 1
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [clock_domain $net] ne "clk_fast"} {
+        continue
+    }
+    if {![buffer_driven $net] || ![buffer_driven [[[$driver getInst] findITerm A] getNet]]} {
         continue
     }
     set box [[$driver getInst] getBBox]
@@ -86,17 +95,21 @@ proc build_branch {block name leaf_net driver_master buffer_master x y} {
 # beside the clock pins.
 # Their loads are light, so the branch is faster than the leaf stage that it
 # skips, and the macro is clocked ahead of the flops that launch into it.
+# A gated pin hangs on the macro buffer through its gate, placed beside the
+# pin, and a buffer of its own, since the gate alone drives the pin with a
+# slow edge.
 set driver_master [[ord::get_db] findMaster [lindex $::env(MACRO_CLOCK_DRIVERS) 0]]
 set macro_buffer [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set gated_buffer [[ord::get_db] findMaster $::env(MACRO_GATED_BUFFER)]
 set macros {}
 foreach entry $::macro_clock_pins {
-    lassign $entry inst_name pin_name
-    dict lappend macros $inst_name $pin_name
+    lassign $entry inst_name pin_name gate_name
+    dict lappend macros $inst_name [list $pin_name $gate_name]
 }
 set branches {}
-dict for {inst_name pin_names} $macros {
+dict for {inst_name pins} $macros {
     set inst [$block findInst $inst_name]
-    lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found x y
+    lassign [[$inst findITerm [lindex $pins 0 0]] getAvgXY] found x y
     set best {}
     set best_distance 1e18
     foreach leaf $leaves {
@@ -110,11 +123,39 @@ dict for {inst_name pin_names} $macros {
     set name clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]
     lassign [build_branch $block $name $best $driver_master $macro_buffer $x $y] \
         driver buffer net feed trunk leaf_buffer
-    foreach pin_name $pin_names {
-        [$inst findITerm $pin_name] connect $net
+    set macro_pins {}
+    foreach pin $pins {
+        lassign $pin pin_name gate_name
+        set iterm [$inst findITerm $pin_name]
+        lappend macro_pins $inst_name/$pin_name
+        if {$gate_name eq ""} {
+            $iterm connect $net
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set gate [$block findInst $gate_name]
+        [$gate findITerm CLK] connect $net
+        $gate setLocation $pin_x $pin_y
+        $gate setPlacementStatus PLACED
+        set gated_net [$iterm getNet]
+        $iterm disconnect
+        set pin_buffer [odb::dbInst_create $block $gated_buffer ${name}_$pin_name]
+        set pin_net [odb::dbNet_create $block ${name}_${pin_name}_net]
+        $pin_net setSigType CLOCK
+        [$pin_buffer findITerm A] connect $gated_net
+        [$pin_buffer findITerm Y] connect $pin_net
+        $iterm connect $pin_net
+        $pin_buffer setLocation $pin_x $pin_y
+        $pin_buffer setPlacementStatus PLACED
+        set_dont_touch [get_cells [list $gate_name [$pin_buffer getName]]]
     }
-    lappend branches [list $inst_name $driver $net $feed]
-    puts [format "cts: %s %s on %s, from %s above leaf %s" $inst_name [join $pin_names ,] \
+    lappend branches [list $inst_name $driver $net $feed $macro_pins]
+    set labels {}
+    foreach pin $pins {
+        lassign $pin pin_name gate_name
+        lappend labels [expr {$gate_name eq "" ? $pin_name : "$pin_name gated"}]
+    }
+    puts [format "cts: %s %s on %s, from %s above leaf %s" $inst_name [join $labels ,] \
         $name [$trunk getName] [$leaf_buffer getName]]
 }
 detailed_placement
@@ -131,6 +172,13 @@ proc slow_arrival {pin} {
         return ""
     }
     return [expr {($early + $late) / 2.0}]
+}
+proc earliest_arrival {pins} {
+    set arrivals [lmap pin $pins {slow_arrival [get_pins $pin]}]
+    if {"" in $arrivals} {
+        return ""
+    }
+    return [tcl::mathfunc::min {*}$arrivals]
 }
 proc slow_register_arrivals {} {
     set arrivals {}
@@ -187,11 +235,11 @@ set bound [expr {$latest - $::env(MACRO_CLOCK_SKEW)}]
 puts [format "cts: registers at %.1f ps mean and %.1f ps latest at the slow corner, macros from %.1f ps" \
     $mean $latest $bound]
 foreach branch $branches {
-    lassign $branch inst_name driver net feed
-    set pin [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] 0]
+    lassign $branch inst_name driver net feed macro_pins
     set buffer [[$net getFirstOutput] getInst]
-    set hookup [choose_branch_driver $driver $buffer $feed $::env(MACRO_CLOCK_DRIVERS) $bound [list slow_arrival $pin]]
-    set arrival [slow_arrival $pin]
+    set hookup [choose_branch_driver $driver $buffer $feed $::env(MACRO_CLOCK_DRIVERS) $bound \
+        [list earliest_arrival $macro_pins]]
+    set arrival [earliest_arrival $macro_pins]
     puts [format "cts: %s clocked at %.1f ps %s, %.1f ps ahead of the mean" $inst_name $arrival $hookup \
         [expr {$mean - $arrival}]]
 }
