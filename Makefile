@@ -186,35 +186,12 @@ do-eco:
 	$(ECO_ORFS) do-6_final.sdc do-6_report
 	$(call merge_gds,eco)
 
-# Hold patch: a metal-only change of release 1.2's routed design (the ECO
-# variant), which connects spare cells into the chains of the inputs that
-# miss hold without the port drivers. The patch list is committed, and the
-# stage replays it as the flow variant hold_patch. The base layers stay those
-# of release 1.2.
-PATCH_RESULTS := $(FLOW_DIR)/results/asap7/sarawak_tam/hold_patch
-PATCH_ORFS = $(ORFS) FLOW_VARIANT=hold_patch
-HOLD_PATCH := $(ROOT)/flow/hold_patch.tsv
-.PHONY: hold-patch do-hold_patch
-
-hold-patch: eco
-	$(call stage,hold_patch,$(PATCH_RESULTS)/6_final.gds,$(ECO_RESULTS)/eco.inputs.sha256 $(HOLD_PATCH) $(FLOW_SCRIPTS)/hold_patch.tcl $(TOOLS_DIR)/finish_route.tcl $(FLOW_SCRIPTS)/merge_gds.py,$(FLOW_SETTINGS))
-	$(PYTHON) $(ROOT)/flow/scripts/power_sources.py $(FINAL_RESULTS)/6_final.def $(FLOW_DIR)/power_sources.toml
-	@cmp -s $(FLOW_DIR)/power_sources.toml $(ROOT)/signoff/power_sources.toml || \
-		echo "note: signoff/power_sources.toml differs from the routed layout's; copy $(FLOW_DIR)/power_sources.toml over it"
-
-do-hold_patch:
-	rm -rf $(PATCH_RESULTS)
-	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/hold_patch.tcl RUN_LOG_NAME_STEM=8_hold_patch \
-		PATCH_RESULTS_DIR=$(PATCH_RESULTS) HOLD_PATCH=$(HOLD_PATCH)
-	$(PATCH_ORFS) do-6_final.sdc do-6_report
-	$(call merge_gds,hold_patch)
-
 # The final layout, which the reports, the own checks, the hand-off views and
 # sign-off read
-FINAL_VARIANT := hold_patch
-FINAL_RESULTS := $(PATCH_RESULTS)
-FINAL_ORFS = $(PATCH_ORFS)
-FINAL_STAGE := hold-patch
+FINAL_VARIANT := eco
+FINAL_RESULTS := $(ECO_RESULTS)
+FINAL_ORFS = $(ECO_ORFS)
+FINAL_STAGE := eco
 
 # Clock insertion and skew per domain and crossing, from a session for each
 # mode and corner, and the share of SLVT cells. Each fails when a target is
@@ -318,7 +295,7 @@ scan-hops:
 # derive them.
 SPARE_PLACED_ODB ?= $(RESULTS)/4_cts.odb
 SPARE_FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
-SPARE_PATCH ?= $(HOLD_PATCH)
+SPARE_PATCH ?=
 SPARE_REGISTER_DISTANCE ?= 20
 SPARE_PORT_DISTANCE ?= 32
 SPARE_REPORT_DIR := $(BUILD)/spare_report
@@ -340,7 +317,7 @@ INPUT_HOLD_DIR := $(BUILD)/input_hold
 INPUT_HOLD_RUN ?= a local build
 INPUT_HOLD_READINGS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(foreach drivers,assumed none,\
 	$(mode):$(corner):$(drivers))))
-.PHONY: input-hold hold-patch-plan hold-patch-plan-check
+.PHONY: input-hold
 
 # Tables of every reading: $(1) database, $(2) parasitics, $(3) folder
 define input_hold_tables
@@ -360,34 +337,6 @@ input-hold:
 	$(PYTHON) $(ROOT)/tests/input_hold/input_hold.py --run "$(INPUT_HOLD_RUN)" --out $(INPUT_HOLD_DIR)/input_hold.rst \
 		$(foreach reading,$(INPUT_HOLD_READINGS),--table $(reading)=$(INPUT_HOLD_DIR)/$(subst :,_,$(reading)).tsv)
 
-# The hold patch's plan, written to flow/hold_patch.tsv from release 1.2's
-# routed design (the ECO variant) and its extracted wires: the inputs whose
-# hold slack without the drivers is below PLAN_BELOW (ps), their chains and
-# the free spares
-PLAN_DIR := $(BUILD)/hold_patch_plan
-PLAN_NEED := 5
-PLAN_BELOW := 1.5
-PLAN_OUT ?= $(HOLD_PATCH)
-
-hold-patch-plan: eco
-	$(call input_hold_tables,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(PLAN_DIR)/input_hold)
-	inputs=$$(cat $(PLAN_DIR)/input_hold/*_none.tsv | awk -F'\t' '$$3 != "hold_ps" && $$3 < $(PLAN_BELOW) { print $$1 }' | \
-		sort -u | paste -sd,); \
-	$(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(FLOW_SCRIPTS)/hold_patch_geometry.tcl RUN_LOG_NAME_STEM=hold_patch_geometry \
-		PATCH_ODB=$(ECO_RESULTS)/6_final.odb PATCH_INPUTS=$$inputs \
-		PATCH_CHAINS=$(PLAN_DIR)/chains.tsv PATCH_SPARES=$(PLAN_DIR)/spares.tsv > /dev/null
-	$(PYTHON) $(FLOW_SCRIPTS)/hold_patch_plan.py --hold $(PLAN_DIR)/input_hold --chains $(PLAN_DIR)/chains.tsv \
-		--spares $(PLAN_DIR)/spares.tsv --margin $(PLAN_NEED) --below $(PLAN_BELOW) \
-		--source "release 1.2's routed design and its extracted wires" --out $(PLAN_OUT)
-
-# The committed patch list must be the one that the plan writes from the
-# layout that this checkout builds.
-hold-patch-plan-check:
-	$(MAKE) --no-print-directory hold-patch-plan PLAN_OUT=$(PLAN_DIR)/hold_patch.tsv
-	@cmp -s $(PLAN_DIR)/hold_patch.tsv $(HOLD_PATCH) || \
-		{ diff $(HOLD_PATCH) $(PLAN_DIR)/hold_patch.tsv | head -20; \
-		echo "hold-patch-plan-check: $(HOLD_PATCH) is not the plan of this build; see above" >&2; exit 1; }
-	@echo "hold-patch-plan-check: $(HOLD_PATCH) is the plan of this build"
 
 # Sign-off. CI runs the function checks, the flow through the ECO, the early
 # check of the placed design and the project's own checks; make signoff runs
@@ -424,8 +373,6 @@ own-checks: $(FINAL_STAGE)
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory input-hold
-	$(MAKE) --no-print-directory equivalence-release
-	$(MAKE) --no-print-directory hold-patch-plan-check
 
 # SIGNOFF_ARGS takes further options, such as --record after a change that
 # moves the recorded figures.
@@ -451,16 +398,6 @@ equivalence: synth
 	echo "equivalence: $$netlist against the RTL"; \
 	$(call EQ_PROVE,$$netlist,$(BUILD)/equivalence)
 
-# Equivalence of the final netlist with release 1.2's (the ECO variant's),
-# which the hold patch changes in metal alone
-EQ_RELEASE_REF ?= $(ECO_RESULTS)/6_final.v
-EQ_RELEASE_NETLIST ?= $(FINAL_RESULTS)/6_final.v
-.PHONY: equivalence-release
-
-equivalence-release:
-	@echo "equivalence-release: $(EQ_RELEASE_NETLIST) against release 1.2's $(EQ_RELEASE_REF)"
-	@$(call EQ_RELEASE_PROVE,$(EQ_RELEASE_REF),$(EQ_RELEASE_NETLIST),$(BUILD)/equivalence_release)
-
 # Gate on the reports of the last stage that the flow has built
 flow-check:
 	$(PYTHON) $(ROOT)/flow/flow_check.py --flow $(FLOW_DIR) --design $(DESIGN_JSON) --config $(FLOW_CONFIG) \
@@ -471,32 +408,13 @@ flow-check:
 PLACE_PICTURE_DEF ?= $(FINAL_RESULTS)/6_final.def
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LEFS = $(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p'
-.PHONY: picture-place picture-patch
+.PHONY: picture-place
 
 picture-place:
 	@mkdir -p $(REPORTS)
 	lefs=$$($(PICTURE_LEFS)) && \
 	$(KLAYOUT_PYTHON) $(ROOT)/flow/scripts/place_picture.py $(PLACE_PICTURE_DEF) --lef $$lefs \
 		--png $(REPORTS)/6_final_place.png --small-png $(REPORTS)/6_final_place_small.png
-
-# Picture of the hold patch on the final layout: the wires of every net that
-# it routed again, coloured by use, with the used spares and the patched
-# inputs' ports, a small copy for the README, and a close-up of the window
-# PATCH_PICTURE_ZOOM (um) around the west edge, where most changes are. An
-# empty window leaves the close-up out.
-PATCH_REPORTS := $(FLOW_DIR)/reports/asap7/sarawak_tam/hold_patch
-PATCH_PICTURE_DEF ?= $(FINAL_RESULTS)/6_final.def
-PATCH_PICTURE_LIST ?= $(HOLD_PATCH)
-PATCH_PICTURE_ZOOM ?= 0 80 60 150
-PATCH_PICTURE_RUN ?= a local build
-
-picture-patch:
-	@mkdir -p $(PATCH_REPORTS)
-	lefs=$$($(PICTURE_LEFS)) && \
-	$(KLAYOUT_PYTHON) $(FLOW_SCRIPTS)/patch_picture.py $(PATCH_PICTURE_DEF) --patch $(PATCH_PICTURE_LIST) \
-		--lef $$lefs --run "$(PATCH_PICTURE_RUN)" --png $(PATCH_REPORTS)/6_final_patch.png \
-		--small-png $(PATCH_REPORTS)/6_final_patch_small.png \
-		$(if $(strip $(PATCH_PICTURE_ZOOM)),--zoom $(PATCH_PICTURE_ZOOM) --zoom-png $(PATCH_REPORTS)/6_final_patch_zoom.png)
 
 # Clock results for the chip team
 # clock-table keeps the clock report's table in doc/, with the run that built

@@ -44,8 +44,6 @@ STAGES = [
           "6_finish.rpt", "6_report.log", "6_final.def"),
     Stage("eco", 7, "eco", "eco.inputs.sha256", "6_report.json", "finish",
           "6_finish.rpt", "6_report.log", "6_final.def"),
-    Stage("hold_patch", 8, "hold_patch", "hold_patch.inputs.sha256", "6_report.json", "finish",
-          "6_finish.rpt", "6_report.log", "6_final.def"),
 ]
 STAGE_BY_NAME = {stage.name: stage for stage in STAGES}
 
@@ -252,8 +250,6 @@ class Checker:
     def route_log(self):
         """The log of the last detailed route, which the ECO runs only when it
         repairs something."""
-        if self.stage.name == "hold_patch":
-            return self.log("8_hold_patch.log", "eco", "eco")
         if self.stage.name == "eco":
             log = self.log("7_eco.log", "final")
             if "nets to route again" in log:
@@ -263,8 +259,6 @@ class Checker:
     def drc_report(self):
         """The last DRC report, and whether it checks the finished design as a
         whole rather than coming from a detailed route."""
-        if self.stage.name == "hold_patch":
-            return self.flow.file(self.flow.path("reports", "eco", "8_hold_patch_check.rpt"), "eco"), True
         if self.stage.name == "eco":
             check = self.flow.path("reports", "base", "7_eco_check.rpt")
             since = self.flow.stamp_time("final")
@@ -290,10 +284,7 @@ class Checker:
         logs = []
         base = self.flow.path("logs", "base", "")
         for stage in STAGES[:STAGES.index(self.stage) + 1]:
-            if stage.name == "hold_patch":
-                paths = sorted(self.flow.path("logs", "eco", "").glob("8_*.log")) + \
-                    sorted(self.flow.path("logs", "hold_patch", "").glob("[0-9]_*.log"))
-            elif stage.name == "eco":
+            if stage.name == "eco":
                 paths = sorted(base.glob("7_*.log")) + sorted(self.flow.path("logs", "eco", "").glob("[0-9]_*.log"))
             else:
                 numbers = [1, 2] if stage.name == "floorplan" else [stage.number]

@@ -8,17 +8,12 @@ build = "build"
 
 [files]
 synth = "$build/flow/synth/sarawak_tam.v"
-def = "$build/flow/results/asap7/sarawak_tam/hold_patch/6_final.def"
-gds = "$build/flow/results/asap7/sarawak_tam/hold_patch/6_final.gds"
+def = "$build/flow/results/asap7/sarawak_tam/eco/6_final.def"
+gds = "$build/flow/results/asap7/sarawak_tam/eco/6_final.gds"
 
-# The hold patch is a metal-only change of release 1.2, whose final layout
-# the flow builds first (the ECO variant): spare cells are connected into the
-# chains of the inputs that miss hold without the port drivers, and only
-# signal wires and vias change.
-[frozen]
-start = "$build/flow/results/asap7/sarawak_tam/eco/6_final.def"
-keep = ["base_layers", "logic", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a metal-only change of release 1.2: its base layers, logic, ports, pins and outline stay"
+# The final layout is the ECO variant's. Sign-off's frozen check has no
+# start here: the clock gates changed the RTL, so every layer of the layout
+# is new.
 
 [[mode]]
 name = "func"
