@@ -84,8 +84,8 @@ passed down to every unit that depends on it.
 Memory wrappers
 ---------------
 
-``tam_ram_64x64`` and ``tam_ram_128x64`` have the same ports. ``ROW`` is 6 or 7
-bits.
+``tam_ram_64x64`` and ``tam_ram_128x64`` have the same ports and parameters.
+``ROW`` is 6 or 7 bits.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,12 @@ bits.
      - Meaning
    * - ``clk``
      - in
-     - clk_fast, to both macro clock pins
+     - clk_fast, to both macro clock pins, through the port's clock gate
+       where the port is gated
+   * - ``test_mode``
+     - in
+     - the top's ``test_mode``, which holds every port gate open in mode
+       ``shift``. Unused by a wrapper without gates
    * - ``read_enable``, ``read_row``
      - in
      - read request
@@ -107,12 +112,57 @@ bits.
      - in
      - write of the bits whose mask bit is 1
 
+A port is gated when its parameter is 1 (``READ_GATED`` for ``rclk``,
+``WRITE_GATED`` for ``wclk``, both 0 by default). The wrapper then puts a
+``tam_clock_gate`` in front of that clock pin, enabled by the port's own
+``read_enable`` or ``write_enable``, so the macro sees a clock edge only in a
+cycle in which the port reads or writes. The enable is the register that
+already drives the macro's enable pin, a full cycle ahead of the edge. The
+gate is ``g_read.u_read_gate`` or ``g_write.u_write_gate`` inside the wrapper,
+and its output drives the macro pin alone.
+
+.. list-table:: Gated macro ports
+   :header-rows: 1
+
+   * - Wrapper instance
+     - Gated port
+     - Enable
+   * - ``u_tap/g_bank[g].u_bank/u_ram``
+     - read
+     - ``ren_q``
+   * - ``u_tap/u_map_page0``, ``u_tap/u_map_page1``
+     - read and write
+     - ``ren0_q``, ``wen0_q`` and ``ren1_q``, ``wen1_q``
+   * - ``u_generator/u_submap``
+     - write
+     - ``wmap_en_q``
+   * - ``u_generator/g_state[m].u_genstate``
+     - write
+     - ``wst_en_q[m]``
+
+The other ports run every cycle in steady traffic (checker state, error
+counts, substitution-map and generator-state reads) or have their enable tied
+high (slot-memory write), so they stay on the plain clock.
+
 Signals between units
 ---------------------
 
 All are active high. A pulse lasts one cycle of its clock. A request (req)
 stays high, with its fields unchanged, until the matching done pulse, or until
 the requester drops it because of a reset.
+
+.. list-table:: From the top
+   :header-rows: 1
+
+   * - Signal
+     - Clock
+     - Meaning
+   * - ``test_mode``
+     -
+     - high in mode ``shift``. It selects scan_clk at the root mux and is the
+       test enable of every clock gate, so each gate is open while the chains
+       shift. It goes to ``u_clocks``, ``u_tap`` (and its slot banks),
+       ``u_generator`` and every ``g_lane[l].u_lane``
 
 .. list-table:: From ``u_clocks``
    :header-rows: 1

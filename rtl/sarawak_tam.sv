@@ -164,6 +164,7 @@ module sarawak_tam #(
     ) u_tap (
         .clk             (clk_fast_root),
         .rst_fast        (rst_fast),
+        .test_mode       (test_mode),
         .sweep_active    (sweep_active),
         .sweep_row       (sweep_row),
         .west_data       (west_data),
@@ -193,6 +194,7 @@ module sarawak_tam #(
     tam_generator u_generator (
         .clk              (clk_fast_root),
         .rst_fast         (rst_fast),
+        .test_mode        (test_mode),
         .sweep_active     (sweep_active),
         .sweep_row        (sweep_row),
         .cur_slot         (cur_slot),
@@ -241,6 +243,7 @@ module sarawak_tam #(
             .clk_fast        (clk_fast_root),
             .clk_div2        (clk_div2),
             .rst_fast        (rst_fast),
+            .test_mode       (test_mode),
             .div2_tick       (div2_tick),
             .div2_reset_fast (div2_reset_fast),
             .sweep_active    (sweep_active),

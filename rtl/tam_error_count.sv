@@ -199,6 +199,7 @@ module tam_error_count #(
 
     tam_ram_64x64 u_errram (
         .clk          (clk_fast),
+        .test_mode    (1'b0),
         .read_enable  (read_enable),
         .read_row     (read_row),
         .read_data    (read_data),

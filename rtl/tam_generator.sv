@@ -17,6 +17,7 @@
 module tam_generator (
     input  logic         clk,
     input  logic         rst_fast,
+    input  logic         test_mode,
     input  logic         sweep_active,
     input  logic [5:0]   sweep_row,
     // From u_ingress, registered: slot of egress stage 2, reload mark, valid and aligned
@@ -141,8 +142,11 @@ module tam_generator (
         end
     end
 
-    tam_ram_64x64 u_submap (
+    tam_ram_64x64 #(
+        .WRITE_GATED (1'b1)
+    ) u_submap (
         .clk          (clk),
+        .test_mode    (test_mode),
         .read_enable  (rd_q),
         .read_row     (rd_row_q),
         .read_data    (submap_rdata),
@@ -158,8 +162,11 @@ module tam_generator (
     // ================================================================
     generate
         for (genvar m = 0; m < 4; m++) begin : g_state
-            tam_ram_64x64 u_genstate (
+            tam_ram_64x64 #(
+                .WRITE_GATED (1'b1)
+            ) u_genstate (
                 .clk          (clk),
+                .test_mode    (test_mode),
                 .read_enable  (rd_q),
                 .read_row     (rd_row_q),
                 .read_data    (state_rdata[m]),

@@ -11,6 +11,7 @@ module tam_lane (
     input  logic         clk_fast,
     input  logic         clk_div2,
     input  logic         rst_fast,
+    input  logic         test_mode,
     input  logic         div2_tick,
     input  logic         div2_reset_fast,
     input  logic         sweep_active,
@@ -262,6 +263,7 @@ module tam_lane (
 
     tam_ram_64x64 u_chkstate (
         .clk          (clk_fast),
+        .test_mode    (test_mode),
         .read_enable  (read_enable),
         .read_row     (read_row),
         .read_data    (read_data),

@@ -9,6 +9,7 @@
 module tam_slot_bank (
     input  logic        clk,
     input  logic        rst_fast,
+    input  logic        test_mode,
     // Judged ingress word, registered here (cycle x - 1)
     input  logic [63:0] wr_data,
     input  logic [5:0]  wr_slot,
@@ -45,8 +46,11 @@ module tam_slot_bank (
     assign rrow = {~wrow_q[6], rslot_q};
 
     // Every cycle writes its slot; ingress valid and alignment go to the valid flop
-    tam_ram_128x64 u_ram (
+    tam_ram_128x64 #(
+        .READ_GATED (1'b1)
+    ) u_ram (
         .clk          (clk),
+        .test_mode    (test_mode),
         .read_enable  (ren_q),
         .read_row     (rrow),
         .read_data    (rdata),

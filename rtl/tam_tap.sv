@@ -19,6 +19,7 @@ module tam_tap #(
 ) (
     input  logic                      clk,
     input  logic                      rst_fast,
+    input  logic                      test_mode,
     input  logic                      sweep_active,
     input  logic [5:0]                sweep_row,
     // From u_ingress: judged words for the bank write registers
@@ -177,8 +178,12 @@ module tam_tap #(
         mrow_q <= mrow_next;
     end
 
-    tam_ram_64x64 u_map_page0 (
+    tam_ram_64x64 #(
+        .READ_GATED  (1'b1),
+        .WRITE_GATED (1'b1)
+    ) u_map_page0 (
         .clk          (clk),
+        .test_mode    (test_mode),
         .read_enable  (ren0_q),
         .read_row     (mrow_q),
         .read_data    (lo0_rdata),
@@ -188,8 +193,12 @@ module tam_tap #(
         .write_mask   ({64{1'b1}})
     );
 
-    tam_ram_64x64 u_map_page1 (
+    tam_ram_64x64 #(
+        .READ_GATED  (1'b1),
+        .WRITE_GATED (1'b1)
+    ) u_map_page1 (
         .clk          (clk),
+        .test_mode    (test_mode),
         .read_enable  (ren1_q),
         .read_row     (mrow_q),
         .read_data    (lo1_rdata),
@@ -204,8 +213,12 @@ module tam_tap #(
             logic [63:0] hi0_rdata;
             logic [63:0] hi1_rdata;
 
-            tam_ram_64x64 u_map_page0_hi (
+            tam_ram_64x64 #(
+                .READ_GATED  (1'b1),
+                .WRITE_GATED (1'b1)
+            ) u_map_page0_hi (
                 .clk          (clk),
+                .test_mode    (test_mode),
                 .read_enable  (ren0_q),
                 .read_row     (mrow_q),
                 .read_data    (hi0_rdata),
@@ -215,8 +228,12 @@ module tam_tap #(
                 .write_mask   ({64{1'b1}})
             );
 
-            tam_ram_64x64 u_map_page1_hi (
+            tam_ram_64x64 #(
+                .READ_GATED  (1'b1),
+                .WRITE_GATED (1'b1)
+            ) u_map_page1_hi (
                 .clk          (clk),
+                .test_mode    (test_mode),
                 .read_enable  (ren1_q),
                 .read_row     (mrow_q),
                 .read_data    (hi1_rdata),
@@ -312,6 +329,7 @@ module tam_tap #(
             tam_slot_bank u_bank (
                 .clk        (clk),
                 .rst_fast   (rst_fast),
+                .test_mode  (test_mode),
                 .wr_data    (west_data[64 * g +: 64]),
                 .wr_slot    (wr_slot),
                 .wr_page    (wr_page),
