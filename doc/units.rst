@@ -144,6 +144,56 @@ The other ports run every cycle in steady traffic (checker state, error
 counts, substitution-map and generator-state reads) or have their enable tied
 high (slot-memory write), so they stay on the plain clock.
 
+Register clock gates
+--------------------
+
+Register groups of at least 16 flops that load in few cycles have their own
+``tam_clock_gate``, instantiated in the RTL beside the registers. Each
+``always_ff`` of such a group is clocked by the gate's ``gated_clk``, and the
+gate's test enable is ``test_mode``. An enable is the group's load condition,
+or a narrower one where the registers are read only under it. A gate held open
+changes power alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Registers
+     - Enable
+   * - ``u_tap/g_bank[g].u_bank/g_vblock[b].u_vblock_gate``
+     - 64
+     - valid flags of rows 16b to 16b + 15
+     - ``rst_fast`` or a write into the block (``wrow_q[6:4] == b``)
+   * - ``u_tap/g_bank[g].u_bank/u_data_gate``
+     - 8
+     - read data ``bank_data_q``
+     - ``read_done_q``, which is ``ren_q`` one cycle later. The macro holds
+       its output between reads
+   * - ``u_generator/g_queue[g].u_queue_gate``
+     - 8
+     - word queue ``word_q[g]``, ``pat_q[g]``
+     - the row's entry enable of group g and ``pv_c_q``, a superset of
+       ``sel_q[g]``, under which alone the queue is read
+   * - ``u_generator/g_writeback[m].u_writeback_gate``
+     - 4
+     - write-back data ``wst_data_q[2m]``, ``wst_data_q[2m+1]``
+     - the D input of ``wst_en_q[m]`` (sweep or a substitution of either
+       group)
+   * - ``g_lane[l].u_lane/u_even_gate``
+     - 6
+     - even register (``even_word``, ``even_valid``, ``even_state``,
+       ``even_clean``)
+     - even ``row_slot``
+   * - ``g_lane[l].u_lane/u_pair_gate``
+     - 6
+     - pair register (``pair_word``, ``pair_valid``, ``pair_state``,
+       ``pair_cycle``, ``pair_slot``, ``pair_clean``)
+     - odd ``row_slot`` (``pair_load``)
+
+With the 17 macro port gates and the divider's two, the design holds 115 clock
+gates.
+
 Signals between units
 ---------------------
 

@@ -13,7 +13,8 @@
 // A read whose predicted row was passed by a counter reload (cur_jump in cycles
 // J - 2 to J + 1) does not substitute and writes nothing back. The read row is
 // always the write-back row + 4, so no state row is read and written in one
-// cycle.
+// cycle. The macros' write clocks, the word queue and the write-back data are
+// clock-gated.
 module tam_generator (
     input  logic         clk,
     input  logic         rst_fast,
@@ -207,10 +208,29 @@ module tam_generator (
         end
     end
 
+    // Word queue, gated per group on the entry enable, a superset of sel_q.
+    // The word and pattern are read only under the select, by the egress mux
+    // and by the state write-back.
+    generate
+        for (genvar g = 0; g < 8; g++) begin : g_queue
+            logic queue_clk;
+
+            tam_clock_gate u_queue_gate (
+                .clk         (clk),
+                .enable      (sub_q[4 * g + 3] & pv_c_q),
+                .test_enable (test_mode),
+                .gated_clk   (queue_clk)
+            );
+
+            always_ff @(posedge queue_clk) begin
+                word_q[g] <= word_next[g];
+                pat_q[g] <= sub_q[4 * g +: 2];
+            end
+        end
+    endgenerate
+
     always_ff @(posedge clk) begin
         for (int g = 0; g < 8; g++) begin
-            word_q[g] <= word_next[g];
-            pat_q[g] <= sub_q[4 * g +: 2];
             sel_q[g] <= sub_q[4 * g + 3] & pv_c_q & ~cur_jump;
         end
     end
@@ -258,16 +278,35 @@ module tam_generator (
         end
         if (sweep_active) begin
             wst_row_q <= sweep_row;
-            for (int g = 0; g < 8; g++) begin
-                wst_data_q[g] <= 31'd0;
-            end
         end else begin
             wst_row_q <= cur_slot;
-            for (int g = 0; g < 8; g++) begin
-                wst_data_q[g] <= tail[g];
-            end
         end
     end
+
+    // Write-back data, gated per macro. It loads only for a write of its
+    // macro, the one cycle in which the data is used.
+    generate
+        for (genvar m = 0; m < 4; m++) begin : g_writeback
+            logic writeback_clk;
+
+            tam_clock_gate u_writeback_gate (
+                .clk         (clk),
+                .enable      (sweep_active | gen_sub[2 * m] | gen_sub[2 * m + 1]),
+                .test_enable (test_mode),
+                .gated_clk   (writeback_clk)
+            );
+
+            always_ff @(posedge writeback_clk) begin
+                if (sweep_active) begin
+                    wst_data_q[2 * m] <= 31'd0;
+                    wst_data_q[2 * m + 1] <= 31'd0;
+                end else begin
+                    wst_data_q[2 * m] <= tail[2 * m];
+                    wst_data_q[2 * m + 1] <= tail[2 * m + 1];
+                end
+            end
+        end
+    endgenerate
 
     assign sub_write_done = wmap_cmd_q;
     assign sub_commit_done = commit_done_q;

@@ -122,42 +122,54 @@ module tam_lane (
         row_clean <= wait_clean;
     end
 
-    // Even slot waits for its partner
+    // Even slot waits for its partner, clocked on even slots only
     logic [63:0] even_word;
     logic        even_valid;
     logic [39:0] even_state;
     logic        even_clean;
+    logic        even_clk;
 
-    always_ff @(posedge clk_fast) begin
-        if (!row_slot[0]) begin
-            even_word <= row_word;
-            even_valid <= row_valid;
-            even_state <= row_state;
-            even_clean <= row_clean;
-        end
+    tam_clock_gate u_even_gate (
+        .clk         (clk_fast),
+        .enable      (!row_slot[0]),
+        .test_enable (test_mode),
+        .gated_clk   (even_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+        even_word <= row_word;
+        even_valid <= row_valid;
+        even_state <= row_state;
+        even_clean <= row_clean;
     end
 
-    // Pair register
+    // Pair register, clocked on odd slots only
     logic        pair_load;
     logic        pair_fresh;
     logic [79:0] pair_state;
     logic [1:0]  pair_cycle;
     logic        pair_clean;
+    logic        pair_clk;
 
     // The slot counter only steps by one or reloads to 0, so an odd slot
     // always comes right after its partner. An even slot cut off by a reload
     // is overwritten in the even register and never compared.
     assign pair_load = row_slot[0];
 
-    always_ff @(posedge clk_fast) begin
-        if (pair_load) begin
-            pair_word <= {row_word, even_word};
-            pair_valid <= {row_valid, even_valid};
-            pair_state <= {row_state, even_state};
-            pair_cycle <= row_cycle;
-            pair_slot <= row_slot[5:1];
-            pair_clean <= row_clean && even_clean;
-        end
+    tam_clock_gate u_pair_gate (
+        .clk         (clk_fast),
+        .enable      (pair_load),
+        .test_enable (test_mode),
+        .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+        pair_word <= {row_word, even_word};
+        pair_valid <= {row_valid, even_valid};
+        pair_state <= {row_state, even_state};
+        pair_cycle <= row_cycle;
+        pair_slot <= row_slot[5:1];
+        pair_clean <= row_clean && even_clean;
     end
 
     always_ff @(posedge clk_fast) begin

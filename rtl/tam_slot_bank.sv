@@ -5,7 +5,9 @@
 // address register a slot of the other page. The read row's page bit is the
 // inverse of the write row's page register, so no row is read and written in
 // one cycle, whatever the register state (also before reset has acted). Read
-// data and valid stand in bank_data and bank_valid in cycle x + 2.
+// data and valid stand in bank_data and bank_valid in cycle x + 2. The macro's
+// read clock, each 16-row block of valid flops and the read-data registers
+// have their own clock gates.
 module tam_slot_bank (
     input  logic        clk,
     input  logic        rst_fast,
@@ -33,6 +35,8 @@ module tam_slot_bank (
     logic         vread_q;
     logic         bank_valid_q;
     logic [63:0]  rdata;
+    logic         read_done_q;
+    logic         data_clk;
     logic [63:0]  bank_data_q;
 
     always_ff @(posedge clk) begin
@@ -60,13 +64,27 @@ module tam_slot_bank (
         .write_mask   ({64{1'b1}})
     );
 
+    // Valid flags, gated in blocks of 16 rows
     generate
-        for (genvar r = 0; r < 128; r++) begin : g_vflag
-            always_ff @(posedge clk) begin
-                if (rst_fast) begin
-                    vflag_q[r] <= 1'b0;
-                end else if (wrow_q == 7'(r)) begin
-                    vflag_q[r] <= wvalid_q;
+        for (genvar b = 0; b < 8; b++) begin : g_vblock
+            logic vblock_clk;
+
+            tam_clock_gate u_vblock_gate (
+                .clk         (clk),
+                .enable      (rst_fast | (wrow_q[6:4] == 3'(b))),
+                .test_enable (test_mode),
+                .gated_clk   (vblock_clk)
+            );
+
+            for (genvar i = 0; i < 16; i++) begin : g_vflag
+                localparam int R = 16 * b + i;
+
+                always_ff @(posedge vblock_clk) begin
+                    if (rst_fast) begin
+                        vflag_q[R] <= 1'b0;
+                    end else if (wrow_q == 7'(R)) begin
+                        vflag_q[R] <= wvalid_q;
+                    end
                 end
             end
         end
@@ -75,6 +93,19 @@ module tam_slot_bank (
     always_ff @(posedge clk) begin
         vread_q <= vflag_q[rrow];
         bank_valid_q <= vread_q;
+        read_done_q <= ren_q;
+    end
+
+    // Read data, clocked only in the cycle after a macro read. The macro
+    // holds its output between reads, so the register keeps the same value.
+    tam_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (read_done_q),
+        .test_enable (test_mode),
+        .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
         bank_data_q <= rdata;
     end
 
