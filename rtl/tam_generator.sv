@@ -74,12 +74,15 @@ module tam_generator (
     logic          pv_c_q;
 
     // ---- Word queue ----
+    // The queue and the write-back data are packed arrays because each group
+    // or macro is written on its own gated clock. An unpacked array with
+    // writes on several clocks is left as a memory by some open tools.
     logic [1:0]    pat_now [8];
     logic [30:0]   smask_now [8];
     logic [7:0]    zero_now;
     logic [63:0]   word_next [8];
-    logic [63:0]   word_q [8];
-    logic [1:0]    pat_q [8];
+    logic [7:0][63:0] word_q;
+    logic [7:0][1:0]  pat_q;
     logic [7:0]    sel_q;
     logic [7:0]    pending_q;
     logic [7:0]    insert_hit;
@@ -90,7 +93,7 @@ module tam_generator (
     logic [3:0]    wst_en_q;
     logic [3:0]    wst_lo_q;
     logic [3:0]    wst_hi_q;
-    logic [30:0]   wst_data_q [8];
+    logic [7:0][30:0] wst_data_q;
 
     // ================================================================
     // Reads: one row a cycle, the page swaps at the read of row 0
