@@ -28,11 +28,18 @@ proc clock_domain {net} {
 }
 
 # Leaves of the clk_fast register tree, by the place of their driver
-# A branch starts two buffer stages above a leaf, so leaves behind a
-# register gate, with a gate in those stages, are left out.
+# A branch starts two buffer stages above a leaf, on the register tree
+# itself, so every leaf behind a register gate is left out.
 proc buffer_driven {net} {
     set driver [$net getFirstOutput]
     return [expr {$driver ne "NULL" && [regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]}]
+}
+proc behind_gate {net} {
+    while {[buffer_driven $net]} {
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
 }
 set leaves {}
 set seen {}
@@ -49,7 +56,7 @@ foreach inst [$block getInsts] {
     if {$driver eq "NULL" || [clock_domain $net] ne "clk_fast"} {
         continue
     }
-    if {![buffer_driven $net] || ![buffer_driven [[[$driver getInst] findITerm A] getNet]]} {
+    if {![buffer_driven $net] || ![buffer_driven [[[$driver getInst] findITerm A] getNet]] || [behind_gate $net]} {
         continue
     }
     set box [[$driver getInst] getBBox]
@@ -95,9 +102,11 @@ proc build_branch {block name leaf_net driver_master buffer_master x y} {
 # beside the clock pins.
 # Their loads are light, so the branch is faster than the leaf stage that it
 # skips, and the macro is clocked ahead of the flops that launch into it.
-# A gated pin hangs on the macro buffer through its gate, placed beside the
-# pin, and a buffer of its own, since the gate alone drives the pin with a
-# slow edge.
+# A gated pin gets a branch of its own, whose driver clocks the gate, placed
+# beside the pin, and whose buffer sits between the gate and the pin, since
+# the gate alone gives the pin an edge of about 320 ps at SS. Behind the
+# macro buffer as well, the gated read clocks of the slot memories came up
+# to 55 ps after the latest register.
 set driver_master [[ord::get_db] findMaster [lindex $::env(MACRO_CLOCK_DRIVERS) 0]]
 set macro_buffer [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set gated_buffer [[ord::get_db] findMaster $::env(MACRO_GATED_BUFFER)]
@@ -107,6 +116,7 @@ foreach entry $::macro_clock_pins {
     dict lappend macros $inst_name [list $pin_name $gate_name]
 }
 set branches {}
+set port_gates {}
 dict for {inst_name pins} $macros {
     set inst [$block findInst $inst_name]
     lassign [[$inst findITerm [lindex $pins 0 0]] getAvgXY] found x y
@@ -121,41 +131,44 @@ dict for {inst_name pins} $macros {
         }
     }
     set name clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]
+    set ungated {}
+    foreach pin $pins {
+        lassign $pin pin_name gate_name
+        if {$gate_name eq ""} {
+            lappend ungated $pin_name
+            continue
+        }
+        set iterm [$inst findITerm $pin_name]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lassign [build_branch $block ${name}_$pin_name $best $driver_master $gated_buffer $pin_x $pin_y] \
+            driver buffer net feed trunk leaf_buffer
+        set driver_net [[$driver findITerm Y] getNet]
+        set gate [$block findInst $gate_name]
+        set gated_net [$iterm getNet]
+        [$buffer findITerm A] disconnect
+        [$gate findITerm CLK] connect $driver_net
+        [$buffer findITerm A] connect $gated_net
+        $iterm disconnect
+        $iterm connect $net
+        $gate setLocation $pin_x $pin_y
+        $gate setPlacementStatus PLACED
+        lappend port_gates $gate_name
+        lappend branches [list $inst_name/$pin_name $driver $net $feed [list $inst_name/$pin_name]]
+        puts [format "cts: %s %s behind its gate on %s, from %s above leaf %s" $inst_name $pin_name \
+            [$buffer getName] [$trunk getName] [$leaf_buffer getName]]
+    }
+    if {![llength $ungated]} {
+        continue
+    }
     lassign [build_branch $block $name $best $driver_master $macro_buffer $x $y] \
         driver buffer net feed trunk leaf_buffer
     set macro_pins {}
-    foreach pin $pins {
-        lassign $pin pin_name gate_name
-        set iterm [$inst findITerm $pin_name]
+    foreach pin_name $ungated {
+        [$inst findITerm $pin_name] connect $net
         lappend macro_pins $inst_name/$pin_name
-        if {$gate_name eq ""} {
-            $iterm connect $net
-            continue
-        }
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set gate [$block findInst $gate_name]
-        [$gate findITerm CLK] connect $net
-        $gate setLocation $pin_x $pin_y
-        $gate setPlacementStatus PLACED
-        set gated_net [$iterm getNet]
-        $iterm disconnect
-        set pin_buffer [odb::dbInst_create $block $gated_buffer ${name}_$pin_name]
-        set pin_net [odb::dbNet_create $block ${name}_${pin_name}_net]
-        $pin_net setSigType CLOCK
-        [$pin_buffer findITerm A] connect $gated_net
-        [$pin_buffer findITerm Y] connect $pin_net
-        $iterm connect $pin_net
-        $pin_buffer setLocation $pin_x $pin_y
-        $pin_buffer setPlacementStatus PLACED
-        set_dont_touch [get_cells [list $gate_name [$pin_buffer getName]]]
     }
     lappend branches [list $inst_name $driver $net $feed $macro_pins]
-    set labels {}
-    foreach pin $pins {
-        lassign $pin pin_name gate_name
-        lappend labels [expr {$gate_name eq "" ? $pin_name : "$pin_name gated"}]
-    }
-    puts [format "cts: %s %s on %s, from %s above leaf %s" $inst_name [join $labels ,] \
+    puts [format "cts: %s %s on %s, from %s above leaf %s" $inst_name [join $ungated ,] \
         $name [$trunk getName] [$leaf_buffer getName]]
 }
 detailed_placement
@@ -183,6 +196,9 @@ proc earliest_arrival {pins} {
 proc slow_register_arrivals {} {
     set arrivals {}
     foreach pin [all_registers -clock_pins] {
+        if {[regexp {/(rclk|wclk)$} [get_full_name $pin]]} {
+            continue
+        }
         set arrival [slow_arrival $pin]
         if {$arrival ne ""} {
             lappend arrivals $arrival
@@ -192,7 +208,7 @@ proc slow_register_arrivals {} {
 }
 
 # Driver of a branch: the fastest of the cells that lands the branch no
-# earlier than the bound, or none, with the branch's buffer on the leaf's own
+# earlier than the bound, or none, with the driver's loads on the leaf's own
 # feed, where even the slowest lands it too early. arrival_of is the command
 # that reads the branch's arrival.
 proc choose_branch_driver {driver buffer feed cells bound arrival_of} {
@@ -215,11 +231,16 @@ proc choose_branch_driver {driver buffer feed cells bound arrival_of} {
         set_dont_touch [get_cells [list [$driver getName] [$buffer getName]]]
         return "through $chosen"
     }
-    set driver_net [[$buffer findITerm A] getNet]
-    [$buffer findITerm A] disconnect
+    set driver_net [[$driver findITerm Y] getNet]
+    set loads [lsearch -all -inline -not -exact [$driver_net getITerms] [$driver findITerm Y]]
+    foreach load $loads {
+        $load disconnect
+    }
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $driver_net
-    [$buffer findITerm A] connect $feed
+    foreach load $loads {
+        $load connect $feed
+    }
     set_dont_touch [get_cells [$buffer getName]]
     return "on the leaf's feed"
 }
@@ -243,6 +264,7 @@ foreach branch $branches {
     puts [format "cts: %s clocked at %.1f ps %s, %.1f ps ahead of the mean" $inst_name $arrival $hookup \
         [expr {$mean - $arrival}]]
 }
+set_dont_touch [get_cells $port_gates]
 detailed_placement
 source [file dirname [info script]]/ingress_clock.tcl
 
