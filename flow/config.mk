@@ -52,6 +52,10 @@ export FLOORPLAN_MARGIN = 2.16
 # Growth from synthesis to the placed design, before scan: port buffers and
 # repair. Scan's own growth is counted flop by flop.
 export FLOORPLAN_GROWTH = 0.06
+# The outline frozen with the RTL (151.794 x 189.810 um), which a later
+# netlist keeps
+export FLOORPLAN_CORE_SITES = 2731
+export FLOORPLAN_CORE_ROWS = 687
 export FLOORPLAN_PORT_BUFFER = BUFx3_ASAP7_75t_L
 export SLOT_CHANNEL = 20
 export MACRO_HALO_X = 1.08

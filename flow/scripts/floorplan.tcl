@@ -95,6 +95,19 @@ set core_sites [expr {int(ceil($width / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set core_rows [expr {int(round(($aspect * $die_width - 2.0 * $margin) / $row_height))}]
+
+# Frozen outline
+# The outline was frozen with the RTL, and the top's floorplan holds it, so a
+# later netlist keeps it. The derivation still prints what its own area
+# would give.
+set derived_sites $core_sites
+set derived_rows $core_rows
+if {[info exists ::env(FLOORPLAN_CORE_SITES)]} {
+    set core_sites $::env(FLOORPLAN_CORE_SITES)
+    set core_rows $::env(FLOORPLAN_CORE_ROWS)
+}
+set core_width [expr {$core_sites * $site_width}]
+set die_width [expr {$core_width + 2.0 * $margin}]
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set core_area [expr {$core_width * $core_height}]
@@ -116,6 +129,8 @@ puts [format "  macros                   %9.1f um2  (%d)" $macro_area $macro_cou
 puts [format "  placed total             %9.1f um2" [expr {$fixed_area + $taps_area}]]
 puts [format "  core at %4.1f%%            %9.1f um2" [expr {100 * $utilization}] \
     [expr {($fixed_area + $taps_area) / $utilization}]]
+puts [format "  core from the netlist    %9.3f x %.3f um  (%d sites x %d rows)" \
+    [expr {$derived_sites * $site_width}] [expr {$derived_rows * $row_height}] $derived_sites $derived_rows]
 puts [format "  core snapped             %9.3f x %.3f um  (%d sites x %d rows)" \
     $core_width $core_height $core_sites $core_rows]
 puts [format "  die                      %9.3f x %.3f um  (height / width %.4f)" \
