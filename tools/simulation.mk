@@ -5,3 +5,7 @@
 # $(1) instance, $(2) SDF file, $(3) report
 SIM_THREADS := 3
 SIM_DELAY_ARGS = --threads $(SIM_THREADS) -sdf_mtm typ -sdf $(1)=$(2) -tchk_xgen -tchk_report $(3)
+
+# The bench's own runs outside sign-off (the gating counts), held to the
+# same thread count as the netlist simulation
+BENCH_SIM_ARGS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
