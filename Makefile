@@ -451,6 +451,35 @@ divider-picture:
 	$(PYTHON) $(ROOT)/tests/divider/waveform.py $(DIVIDER_DIR)/slow/divider_netlist.vcd $(ROOT)/runs/pictures/divider_netlist.png \
 		--title "$(CLOCK_RUN), routed netlist with the delays at SS"
 
+# Gating analysis: how often each register-file port and register group is
+# enabled in both workload runs, the sign-off power of the workload, and the
+# setup timing at SS that a clock gate's enable would meet
+GATING_DIR ?= $(BUILD)/gating
+GATING_CORES := 4
+GATING_ODB ?= $(FINAL_RESULTS)/6_final.odb
+GATING_SPEF ?= $(FINAL_RESULTS)/6_final.spef
+GATING_SIGNOFF ?= $(ROOT)/build/signoff/sarawak_tam
+GATING_TOTAL_MW ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(GATING_SIGNOFF)/report.json"))["figures"]["power_mw"])')
+.PHONY: gating-analysis
+
+gating-analysis:
+	@mkdir -p $(GATING_DIR)
+	SIMULATOR="$(SIMULATOR) $(BENCH_SIM_ARGS)" bash $(ROOT)/tests/gating/run.sh $(GATING_DIR)
+	$(ORFS) NUM_CORES=$(GATING_CORES) run RUN_SCRIPT=$(ROOT)/tests/gating/clock_tree.tcl RUN_LOG_NAME_STEM=gating_clock_tree \
+		GATING_ODB=$(GATING_ODB) GATING_OUT=$(GATING_DIR)/clock_tree.tsv
+	$(ORFS) NUM_CORES=$(GATING_CORES) run RUN_SCRIPT=$(ROOT)/tests/gating/timing.tcl RUN_LOG_NAME_STEM=gating_timing \
+		GATING_ODB=$(GATING_ODB) GATING_SPEF=$(GATING_SPEF) GATING_OUT=$(GATING_DIR)/timing
+	for corner in typical slow; do \
+		$(ORFS) NUM_CORES=$(GATING_CORES) run RUN_SCRIPT=$(ROOT)/tests/gating/gate_cells.tcl \
+			RUN_LOG_NAME_STEM=gating_cells_$$corner GATING_CORNER=$$corner GATING_OUT=$(GATING_DIR)/cells_$$corner || exit 1; \
+	done
+	$(PYTHON) $(ROOT)/tests/gating/tables.py --dir $(GATING_DIR) --power $(GATING_SIGNOFF)/power/instances.tsv \
+		--signoff-sta $(GATING_SIGNOFF)/timing/func/SS/sta.tsv --total-mw $(GATING_TOTAL_MW) \
+		--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+		$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
+		$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+		--out $(GATING_DIR)/gating_tables.md
+
 # Static drop by level: each rail once as it is and once with each metal or
 # via level made ideal, from sign-off's instance power of the same layout,
 # and a drop map of each rail
