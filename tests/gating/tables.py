@@ -86,8 +86,14 @@ def read_tsv(path):
 def clock_shares(rows, power, caps):
     """Clock-tree power in uW given to each sink pin by pin capacitance, from
     every level above it, and from the buffer that drives it alone."""
+    # A cell reached on two of its inputs (the root mux) is one node of the tree
     children = collections.defaultdict(list)
+    placed = set()
     for row in rows:
+        if row["kind"] == "node":
+            if row["child"] in placed:
+                continue
+            placed.add(row["child"])
         children[row["parent"]].append(row)
 
     def pin_cap(row):
