@@ -229,3 +229,15 @@ the standard-cell area.
      - 0
      - 10,995
      - ``012-hold-patch.rst``
+   * - P
+     - 3dd5a44
+     - release 1.3's layout rebuilt byte for byte, with the hand-off views
+       committed and judged by sign-off's rebuilt check; whole ``make
+       signoff`` from a clean clone and the release run (release 1.4)
+     - +22.3
+     - 0
+     - +3.0
+     - 94 over adjusted capacity (run N's global route)
+     - 0
+     - 10,995
+     - ``013-handoff-views.rst``
