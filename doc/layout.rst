@@ -26,7 +26,8 @@ Build
    * - ``make check-floorplan``
      - the floorplan check alone, on ``CHECK_DEF`` or the placed DEF
    * - ``make cts``
-     - clock trees, then setup and hold repair at both corners
+     - clock trees, then setup and hold repair at both corners, hold also in
+       the modes without the port drivers
    * - ``make route``
      - global route, detailed route and filler cells
    * - ``make final``
@@ -34,18 +35,10 @@ Build
    * - ``make eco``
      - timing repair on extracted wires and a second route of the nets that
        the router left markers on, as the flow variant ``eco``: the final
-       layout of release 1.2
-   * - ``make hold-patch``
-     - the metal-only hold patch of release 1.2's layout, replayed from
-       ``flow/hold_patch.tsv``, as the flow variant ``hold_patch``, whose DEF
-       and GDS sign-off reads
-   * - ``make hold-patch-plan``
-     - writes ``flow/hold_patch.tsv`` again from release 1.2's layout
+       layout, whose DEF and GDS sign-off reads
    * - ``make input-hold``
      - hold and setup of every data input in each mode and corner, with and
        without the port drivers
-   * - ``make picture-patch``
-     - pictures of the nets that the hold patch changed
    * - ``make hold-report``
      - hold cells of the final layout by the endpoints they serve and by the
        step that added them
@@ -56,7 +49,7 @@ Build
      - hold cells on every scan link, with the clock leaves at its ends
    * - ``make spare-report``
      - spare cells of the final layout, their reach from registers and ports,
-       their places, and their wiring against the hold patch's list
+       their places, and their wiring against a patch list, if one is given
    * - ``make clock-report``
      - clock insertion and skew of the routed design at each corner
    * - ``make vt-report``
@@ -335,10 +328,9 @@ chain without new test patterns, so a scan mux would never serve, and the
 plain flop is 20% narrower. A hold repair after the masks can only take its
 delay from spares, so every group holds delay cells. HB1 to HB4 give 15, 22,
 29 and 38 ps at FF (rising, 10 ps slew, 0.72 fF) and about twice that at SS,
-where they cost setup. The first use, the hold patch of release 1.3 (Hold
-patch, below), found that a delay cell driving a port's long wire costs two
-to three times its gain at FF in setup at SS, and used BUFx2s and inverter
-pairs more than delay cells.
+where they cost setup. Release 1.3's hold patch (run record 012) found that
+a delay cell driving a port's long wire costs two to three times its gain at
+FF in setup at SS, and used BUFx2s and inverter pairs more than delay cells.
 
 Count and grouping
 ~~~~~~~~~~~~~~~~~~
@@ -350,8 +342,8 @@ group stands at each corner between four logic groups, which doubles the
 density there. The bands hold the ingress write registers in the slot
 channel, the configuration, reset and sync capture registers along the south
 edge, and the first stretch of the wires from the west inputs to their
-capture registers beside the crossbar, where the first planned change adds
-delay. A centre that falls into a keep-out moves up to half a
+capture registers beside the crossbar, where a hold repair of the inputs
+after the masks would add delay. A centre that falls into a keep-out moves up to half a
 pitch to the nearest free site. Deeper inside a macro it gets no group (22
 centres in run N). Run N has 109 logic and 31 timing groups, 2,226 cells and
 200.0 um2 of spares.
@@ -375,9 +367,9 @@ centres in run N). Run N has 109 logic and 31 timing groups, 2,226 cells and
 Blocks of this kind commonly carry 1 to 3% of their cell area as spares. The
 pitch, not a share, sets the count here, because what a change costs is the
 route to the nearest spare. At 1.8% each region of the core holds a few
-groups' worth of every kind, enough for the hold repair of the inputs that
-miss hold without the assumed drivers and for a logic fix of some tens of
-gates.
+groups' worth of every kind, enough for the hold repair of many inputs
+(release 1.3's patch took 115 spares for 94 inputs) or a logic fix of some
+tens of gates.
 
 Placement
 ~~~~~~~~~
@@ -452,11 +444,10 @@ Spare report
 
 ``make spare-report`` reads the placed and the final database
 (``SPARE_PLACED_ODB`` and ``SPARE_FINAL_ODB``, by default the placement's and
-the hold patch's) with the patch list that made the final layout
-(``SPARE_PATCH``, by default ``flow/hold_patch.tsv``), and writes
-``build/spare_report/spare_report.rst`` in about two seconds. A spare that the
-list names is used, as a buffer, in an inverter pair or as a load, and every
-other spare but the tie cells is free. The report counts the spares by kind
+the ECO's) and writes ``build/spare_report/spare_report.rst`` in about two
+seconds. A metal-only change gives it the patch list that made its layout
+(``SPARE_PATCH``). A spare that the list names is used, as a buffer, in an
+inverter pair or as a load, and every other spare but the tie cells is free. The report counts the spares by kind
 (the kit cell without its drive and flavour, so that BUFx2 and BUFx6f are both
 BUF) and by ninth of the core (SW to NE), used and free, with their area
 against the standard-cell area (without fillers, taps and macros) and the
@@ -532,24 +523,24 @@ fails on any of the following:
        register or a port without a pin shape, or a spare has no group in its
        name or is no kit cell
 
-An empty ``SPARE_PATCH`` names no spare, so that the report judges the
-layout of release 1.2 (``SPARE_FINAL_ODB`` set to the ECO's database) as it
-did before the hold patch. A list with its header alone does the same.
+``SPARE_PATCH`` is empty by default and then names no spare, so every spare
+of the final layout must be free and tied. A list with its header alone does
+the same.
 
 Each failure was seen once on a bad input: an input left untied, an output
-given a load, a spare moved by one site, resized, deleted or set to PLACED,
-an input driven by a flop, a spare moved into S4's pin strip, a limit set
-below the worst register, and a layout without spares. The first run on a
-layout with spares found all 109 flop clock pins open, since the placement
-script had tied only pins of type SIGNAL, and that script was mended. With
-the patch list, the report was seen to fail on the patched layout with an
-empty list (185 failures, one for each of the 115 inputs and 70 outputs that
-the patch connected), on a row whose net was changed to another net, on a
+given a load, a spare moved by one site, resized, deleted or set to PLACED, an
+input driven by a flop, a spare moved into S4's pin strip, a limit set below
+the worst register, and a layout without spares. The first run on a layout
+with spares found all 109 flop clock pins open, since the placement script had
+tied only pins of type SIGNAL, and that script was mended. With release 1.3's
+patch list, the report was seen to fail on that release's patched layout with
+an empty list (185 failures, one for each of the 115 inputs and 70 outputs
+that the patch connected), on a row whose net was changed to another net, on a
 load spare whose input was moved back onto its tie net, on a load NOR2 whose
-second input joined the listed net, on a free NAND2 joined to both nets of
-an inverter pair, on rows naming a missing spare and a missing net, on a
-spare listed twice, on an unknown use, on release 1.2's layout with the full
-list, on a list without its columns and on a list that does not exist.
+second input joined the listed net, on a free NAND2 joined to both nets of an
+inverter pair, on rows naming a missing spare and a missing net, on a spare
+listed twice, on an unknown use, on release 1.2's layout with the full list,
+on a list without its columns and on a list that does not exist.
 
 Hold repair
 -----------
@@ -602,7 +593,9 @@ the same 5 ps, and the ECO repairs the few endpoints that they leave short
 (99% within 2.6 ps), and sign-off's least hold was +3.2 ps at FF. The
 margin is thus at the edge of what the two layouts support: an endpoint that
 the ECO left at exactly 5 ps with run M's worst lead would read -0.5 ps at
-sign-off, and a new layout needs ``make hold-margin`` again. A margin of 9 ps after the tree and 11 ps after global
+sign-off, and a new layout needs ``make hold-margin`` again. On release
+1.5's layout the ECO read hold at most FIGURE(hold_margin_eco_worst_ps) above
+sign-off at FF. A margin of 9 ps after the tree and 11 ps after global
 route, each step's own worst figure, gave 581 more hold cells in a trial on
 the same netlist for the same final slack.
 
@@ -611,165 +604,38 @@ to 27 ps ahead of the mean at SS, and the scan chains are ordered again by
 clock leaf after the tree, so that few scan hops run between leaves whose
 clock paths part high in the tree. The clocks page describes both.
 
-Hold patch
-----------
+Hold at the inputs
+------------------
 
-Release 1.3 changes release 1.2's routed layout in metal only, so that every
-data input meets hold without the port drivers that the constraints assume.
-In release 1.2, 61 inputs missed hold when read without drivers, by up to
-13.1 ps (``ig_valid[2]``, mode shift at FF). The ingress registers are
-clocked up to 27 ps ahead of the mean, and each input reaches its register
-through a port buffer and at most one delay cell. With the assumed BUFx2
-driving the long wire from the pin, the input arrives late enough; from an
-ideal or a strong driver, it does not. The base layers stay those of release
-1.2, so the change uses the spare cells alone.
+The constraints assume a BUFx2 in front of every input. A top that drives an
+input from a stronger cell gives it a sharper edge, which arrives earlier, so
+an input can meet hold with the assumed driver and miss it without one. The
+ingress registers are clocked up to 27 ps ahead of the mean, and each input
+reaches its register through a port buffer and at most one delay cell, so
+these inputs have little to spare. In release 1.2, 61 inputs missed hold
+without the drivers, by up to 13.1 ps.
 
-``make input-hold`` reads the inputs as the integration notes do: the
+Releases 1.3 and 1.4 met hold at every input without the drivers by a
+metal-only patch of release 1.2's layout, which connected 115 spare cells
+into the chains of 94 inputs (run record 012, tags ``release-1.3`` and
+``release-1.4``, whose layout notes give the plan and its trials). From
+release 1.5 the flow's own hold repair does it. ``flow/scripts/modes.tcl``
+loads modes func and shift a second time, as ``func_undriven`` and
+``shift_undriven``, from copies of the constraints without their
+``set_driving_cell`` lines. The second hold repair after the clock tree and
+the ECO's repair work in all four modes at both corners, so the ECO brings
+every input up to the 5 ps margin with and without the drivers. Setup only
+gets easier without the drivers, so those modes add nothing there.
+
+``make input-hold`` checks the result as the integration notes read it: the
 hand-off parasitics, the sign-off constraints once as they are and once
 without their ``set_driving_cell`` line, each mode at SS, TT and FF. It lists
 each input's setup and hold slack and the register that captures its worst
 hold path, and fails on any miss, and on a table that is missing or holds an
-unreadable slack (seen with one slack replaced by a letter). On release
-1.2's layout it failed as follows.
-
-.. list-table:: Inputs short of hold without drivers, release 1.2's layout
-   :header-rows: 1
-
-   * - Mode
-     - SS
-     - TT
-     - FF
-     - Worst
-   * - func
-     - 5
-     - 7
-     - 12
-     - -10.2 ps (``ig_valid[2]``, FF)
-   * - shift
-     - 9
-     - 11
-     - 59
-     - -13.1 ps (``ig_valid[2]``, FF)
-
-With the drivers no input came closer than +5.1 ps. Most of the shift misses
-are ingress data bits whose registers sit in the channel between S0/S1 and
-S4/S5, and they miss by less than 3 ps.
-
-The plan
-~~~~~~~~
-
-``make hold-patch-plan`` writes the patch list ``flow/hold_patch.tsv`` from
-release 1.2's layout and its extracted wires. It serves every input whose
-hold slack without drivers is below 1.5 ps in any reading, 94 inputs, and
-asks of each the delay at FF that brings its worst slack to the 5 ps hold
-margin (a slack read at SS or TT needs 2.2 or 1.5 times less at FF). The
-threshold sits above zero because the rerouted wires couple onto the clock
-leaves of the ingress registers: in the first trial, inputs that the patch
-did not touch lost up to 1.3 ps.
-
-Each input gets the free spare that buys its need at the least cost in setup
-at SS, in one of four uses. As a buffer, a BUFx2 or a delay cell takes the
-loads of a net of the input's chain (the port's net, or a net behind the port
-buffer or a hold cell). Two inverters of one group make a pair that does the
-same, and an XOR2 with B left on the tie net passes A. Where no buffer fits,
-a spare's input joins a net that a buffer or delay cell drives, and its
-output stays open, so the pin and the stub of wire load the driver. Spare
-flops serve no load, because sign-off's frozen check holds every register's
-inputs. The gain and the cost come from fits to the first trial:
-
-.. list-table:: The plan's model, ps (driven and detour in um)
-   :header-rows: 1
-
-   * - Use
-     - Gain at FF
-     - Setup cost at SS
-   * - buffer or pair
-     - cell's figure + 0.71 driven + 0.30 detour - 5.4
-     - cell's figure + 1.49 driven + 1.12 detour + 11.3
-   * - load
-     - 3.0 per fF behind a delay cell, 1.0 behind a BUFx2
-     - 3 times the gain
-
-The cells' figures are 6.0 and 13.5 for a BUFx2 or an inverter pair, 12.5
-and 36.6 for an HB1, 20.1 and 52.6 for an HB2, and 35 to 47 and 86 to 110
-for HB3 and HB4. The load's capacitance is the pin's 0.6 fF and 0.2 fF for
-each um of stub. The 5.4 and 11.3 ps are the spread of the fits, taken
-against the input. Every input keeps at least 15 ps of setup at SS by the
-plan's estimate, a buffer may add at most 50 um of route, and a load lies
-within 30 um of its net. The inputs with the largest need choose first. On
-the patched layout the least setup at SS is +11.6 ps (``ig_data[85]``, whose
-XOR2 cost 7 ps more than the plan's estimate), with the drivers and the
-hand-off parasitics.
-
-.. list-table:: The hold patch, 94 inputs
-   :header-rows: 1
-
-   * - Use
-     - Changes
-     - Spares
-   * - buffer
-     - 40 (22 BUFx2, 12 HB1, 5 HB2, 1 XOR2)
-     - 40
-   * - inverter pair
-     - 15 (INVx1)
-     - 30
-   * - load
-     - 45 on 40 nets
-     - 45
-   * - total
-     - 100
-     - 115 (8.15 um2), 1,971 left free
-
-The stage
-~~~~~~~~~
-
-``make hold-patch`` replays the list on release 1.2's final database (the
-ECO variant) and writes the flow variant ``hold_patch``. For each row it
-moves the net's loads to the new net, takes the spare's input off its tie
-net and connects it (dont_touch is cleared on the spare and the tie net for
-the edit, and set again on the tie net). Only the nets whose pins changed are
-routed again: global route in incremental mode around the edits, the touched
-nets' wires destroyed, detailed route, and a router check of the whole
-design. The flow's final report and GDS steps then write the variant's 6_final
-files. The stage takes 40 s, and the plan 80 s.
-
-Trials
-~~~~~~
-
-.. list-table:: Trials on release 1.2's layout
-   :header-rows: 1
-
-   * - Trial
-     - Plan
-     - Result
-   * - 1
-     - the 61 misses, buffers and delay cells only, the cells' delays from
-       the kit's tables, up to 60 um of detour
-     - every patched input met hold, but 22 missed setup at SS with drivers
-       (worst -73.2 ps), since a weak delay cell that drives the long port
-       wire costs 2 to 3 times its gain at FF, and 29 inputs that it did not
-       touch fell below zero by up to 1.2 ps
-   * - 2
-     - the model fitted to trial 1, with inverter pairs and XOR2s, up to
-       50 um of detour
-     - 14 ingress data inputs found no spare within reach, the three NOR2
-       pairs cost 133 to 156 ps of setup at SS, and 18 hold and 3 setup
-       misses were left
-   * - 3
-     - spare inputs as loads for the rest, 2 ps per fF, within 15 um
-     - loads bought 1.4 to 2.7 times the plan, 10 inputs still found no
-       spare and 14 missed hold, and the frozen check failed on a spare flop
-       used as a load
-   * - 4
-     - loads at 3.0 and 1.0 ps per fF, within 30 um, no flops, inputs below
-       1.5 ps
-     - every input meets hold and setup in every reading (release 1.3)
-
-The ingress data registers beside S0 and S1 bound the plan: about 70 inputs
-within 30 um of each other, where the spare groups held about 45 buffers and
-delay cells. A column of timing groups in that channel, at twice the density
-of the west band, would have given each of them a buffer near its register
-(not tried as a layout), and the plan would then need no loads.
+unreadable slack (seen with one slack replaced by a letter). On release 1.5's
+layout the least hold slack is FIGURE(input_hold_undriven_ps) without the
+drivers and FIGURE(input_hold_driven_ps) with them, and the least setup slack
+at SS is FIGURE(input_setup_ss_ps).
 
 Floorplan check
 ---------------
