@@ -3,15 +3,18 @@ Integration notes
 
 These notes are for the chip team that places three Sarawak-TAM instances, one
 per switching section. Ports and packets are in the interface specification,
-behaviour in the Sarawak-TAM specification. Figures come from run O of the run
-table, the clean-clone sign-off of the final layout (release 1.3), unless a
-line names another run.
+behaviour in the Sarawak-TAM specification. Figures come from
+FIGURE(signoff_run) of the run table, the clean-clone sign-off of release
+1.5's final layout, unless a line names another run. Releases 1.3 and 1.4
+share one layout, whose figures are in run records 012 and 013.
 
 Outline and pins
 ----------------
 
-The block is 151.794 by 189.810 um, with its signals on M2 to M7 and its
-supply grid up to M9, where the VDD and VSS pins are. The macros are the
+The block is FIGURE(outline_um), with its signals on M2 to M7 and its supply
+grid up to M9, where the VDD and VSS pins are. Release 1.5's outline is
+derived from its own netlist, so it differs from the 151.794 by 189.810 um of
+releases 1.0 to 1.4, and the pins move with their edges. The macros are the
 flow's fakeregfile register files, whose Liberty view is typical only, so
 every timing figure that touches them is an estimate, and whose GDS is empty
 (see the hand-off views below).
@@ -70,35 +73,40 @@ clk_div2 and clk_div4 are made inside and leave only as the timing of the
 north and south ports. The clock page gives the whole table per domain and
 crossing. The insertion that the neighbours must match is that of clk_fast.
 
-.. list-table:: Clock insertion from the pin, run O (ps)
+.. list-table:: Clock insertion from the pin (ps)
    :header-rows: 1
 
    * - Clock
      - SS min / mean / max
      - FF min / mean / max
    * - clk_fast
-     - 291.8 / 320.8 / 334.4
-     - 172.1 / 189.8 / 201.3
+     - FIGURE(clk_fast_insertion_ss_ps)
+     - FIGURE(clk_fast_insertion_ff_ps)
    * - clk_div2
-     - 299.6 / 312.2 / 318.9
-     - 177.5 / 183.5 / 191.9
+     - FIGURE(clk_div2_insertion_ss_ps)
+     - FIGURE(clk_div2_insertion_ff_ps)
    * - clk_div4
-     - 311.8 / 314.6 / 323.9
-     - 177.3 / 180.5 / 187.7
+     - FIGURE(clk_div4_insertion_ss_ps)
+     - FIGURE(clk_div4_insertion_ff_ps)
    * - scan_clk (mode shift)
-     - 289.9 / 316.5 / 332.5
-     - 170.6 / 186.6 / 199.9
+     - FIGURE(scan_clk_insertion_ss_ps)
+     - FIGURE(scan_clk_insertion_ff_ps)
 
-The register files are clocked up to 29 ps ahead of the flops (clk_fast's
-minimum above is a macro clock pin at FF and an ingress capture register at
-SS), which their 50 ps of hold asks for. The 512 ingress capture registers are
-clocked up to 28 ps ahead of the mean at SS (16 ps at FF), within sign-off's
-window of 5% of the period for registers on port paths. The ingress budgets
-count from the mean, so the hand-off constraints and models already hold this
-lead, and the ingress neighbour's outputs must meet them. The ingress and
-egress neighbours build their trees to the same insertion, so the top should
-balance its clk_fast branch to each instance to within the skew that those
-interfaces allow.
+The register files are clocked up to FIGURE(macro_lead_ps) ahead of the flops,
+which their 50 ps of hold asks for. The 512 ingress capture registers are
+clocked up to FIGURE(ingress_lead_ss_ps) ahead of the mean at SS
+(FIGURE(ingress_lead_ff_ps) at FF), within sign-off's window of 5% of the
+period for registers on port paths. The ingress budgets count from the mean,
+so the hand-off constraints and models already hold this lead, and the ingress
+neighbour's outputs must meet them. The ingress and egress neighbours build
+their trees to the same insertion, so the top should balance its clk_fast
+branch to each instance to within the skew that those interfaces allow.
+
+Inside the block, 115 clock gates cut clk_fast: the divider's two, one on
+each of 17 register-file ports and one on each of 96 register groups. Each
+gate's enable comes from the block's own registers, and the clock pins behind
+the gates are counted in the table above like any other, so the gates change
+nothing that the top sees at the pins but the power (see below).
 
 Reset and sync sequence
 -----------------------
@@ -131,41 +139,70 @@ through pipelines of equal length, so that their dividers agree.
 Power
 -----
 
+Sign-off counts 2.2 mW for each slot memory and 1.0 mW for each 64 x 64
+macro, as the requirements state, on top of the fakeregfile Liberty's own
+clock-pin power, 4.18 mW for a pin that is clocked in every clk_fast cycle,
+whether its port reads, writes or does nothing. Up to release 1.4 the
+register files took 238 mW of the block's 297.03 mW at the bench workload
+(TT), 201 mW of it on their clock pins.
+
+Release 1.5 therefore gates the clocks of 17 register-file ports (the slot
+memories' reads, both ports of both tap-map pages, and the writes of the
+substitution map and the generator state) and of 96 register groups, each on
+the enable that the port or group already has. A gate passes the clock pulse
+of a cycle only when its enable is high in that cycle, and in mode shift
+``test_mode`` holds every gate open. The gating analysis put the saving at the
+bench workload at about 49 mW for the ports and 7 mW for the register groups.
+Sign-off gives release 1.5 FIGURE(power_mw) at the bench workload (TT).
+
+The saving depends on the traffic. The bench workload includes the resets,
+the sweep and the configuration, in which no lane reads. In steady traffic
+with six lanes each slot memory is read in about three quarters of the
+cycles, and the analysis found the port gates saving about 40 mW there. The
+top should therefore budget the block's power for its own traffic, not for
+the bench's.
+
 The block assumes a bump array with each rail's bumps 50 um apart both ways
 and 16 um pads, in rows that alternate VDD and VSS bumps 25 um apart,
 centred on the block (VDD at x = 13.4, 63.4 and 113.4 um, VSS 25 um east of
 each, rows at y = 19.9, 69.9, 119.9 and 169.9 um). Each pad feeds every M9
-strap of its rail under it. With 2.2 mW for each slot memory and 1.0 mW for
-each 64 x 64 macro, as the requirements state, on top of the fakeregfile
-Liberty's own clock-pin power (about 8.4 mW a macro), sign-off's static drop
-is 2.36% on VDD and 2.50% on VSS at the bench workload's 297.03 mW (TT). The
-block's drop thus takes 2.5 of the 3% per rail, and the chip's grid and bumps
-must stay within the rest. The feed points are in
+strap of its rail under it. Sign-off's static drop at the bench workload is
+FIGURE(ir_drop_vdd_percent) on VDD and FIGURE(ir_drop_vss_percent) on VSS,
+against 2.36% and 2.50% without the gates (release 1.4). The chip's grid and
+bumps must stay within the rest of the 3% per rail. The feed points are in
 ``signoff/power_sources.toml``.
 
 Test
 ----
 
 In mode ``shift``, ``test_mode`` and ``scan_en`` are high and scan_clk clocks
-every flop. Sixteen chains of 1,003 to 1,005 flops run from ``scan_in[i]`` to
-``scan_out[i]``, with lockup latches where a chain passes from one clock
-domain to the next, and every flop's output inverts (ASAP7's SDFH has only
-QN), so a chain of odd length inverts its data. The scan inputs and outputs
-have a 2 ns budget against scan_clk. In mode func ``test_mode``,
+every flop. ``test_mode`` is also the test enable of every clock gate, so each
+gate is open while the chains shift, whatever its enable, which scan flops
+drive and which toggles during the shift. The register files are then clocked
+in every scan_clk cycle. Sixteen chains of 1,003 to 1,005 flops run from
+``scan_in[i]`` to ``scan_out[i]``, with lockup latches where a chain passes
+from one clock domain to the next, and every flop's output inverts (ASAP7's
+SDFH has only QN), so a chain of odd length inverts its data. The scan inputs
+and outputs have a 2 ns budget against scan_clk. In mode func ``test_mode``,
 ``scan_en``, ``scan_clk`` and ``scan_in`` must be held low.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-The base layers hold 2,226 spare cells in 109 logic groups and 31 timing
-groups (200.0 um2, 1.8% of the cell area, run N), so that a change after the
-masks can be made in metal. The layout notes give the kinds, their
-placement, the ties and the reasons. Each logic group holds two inverters,
-a BUFx2 and a BUFx6f, two NAND2 and two NOR2, an AOI21, an OAI21, an XOR2,
-an XNOR2, an AO22 (a 2:1 mux with one of the inverters), a plain flop and
-one of each delay cell HB1 to HB4. A timing group holds a BUFx2, an HB1, an
-HB2 and an HB4. Every spare is RVT, and every input is tied low by the
-group's own TIELOx1.
+The base layers hold FIGURE(spare_cells) spare cells in
+FIGURE(spare_logic_groups) logic groups and FIGURE(spare_timing_groups) timing
+groups (FIGURE(spare_area_um2), FIGURE(spare_area_percent) of the cell area),
+so that a change after the masks can be made in metal. The layout notes give
+the kinds, their placement, the ties and the reasons. Each logic group holds
+two inverters, a BUFx2 and a BUFx6f, two NAND2 and two NOR2, an AOI21, an
+OAI21, an XOR2, an XNOR2, an AO22 (a 2:1 mux with one of the inverters), a
+plain flop and one of each delay cell HB1 to HB4. A timing group holds a
+BUFx2, an HB1, an HB2 and an HB4. Every spare is RVT, and every input is tied
+low by the group's own TIELOx1.
+
+Release 1.5's groups are placed by the same rules as those of releases 1.2
+to 1.4, which stood as follows in run N, and ``make spare-report`` counts
+them by region.
 
 .. list-table:: Spare groups by region of the core, run N
    :header-rows: 1
@@ -187,9 +224,9 @@ group's own TIELOx1.
      - 8, 3, 3
      - 192, 313, 249
 
-Every register has a logic group within 19.7 um and every port within
-31.3 um (``make spare-report``, which also names the nearest spare of each
-kind).
+Every register has a logic group within FIGURE(spare_register_reach_um) and
+every port within FIGURE(spare_port_reach_um) (``make spare-report``, which
+also names the nearest spare of each kind).
 
 A metal-only change keeps every cell, filler and tap where it is and changes
 only signal wiring on M2 to M7 and the vias V1 to V6. The base layers, M1
@@ -207,35 +244,31 @@ stays:
    moved or resized.
 3. Route only the touched nets: global route in incremental mode around the
    edits, the touched nets' wires destroyed, then detailed route.
-4. Sign off with the release's limits and a frozen check whose start is the
-   release's final database, keeping the base layers, ports, pins, their
-   order and the outline (and the logic, for a timing change), and prove the
-   changed netlist equal to the release's.
+4. Sign off with the release's limits, with a frozen check in sign-off's
+   configuration whose start is the release's final database, keeping the
+   base layers, ports, pins, their order and the outline (and the logic, for
+   a timing change), and prove the changed netlist equal to the release's.
+   Release 1.5's configuration has no frozen check, since its layout is new.
 
-Release 1.3 is the first such change. Its hold patch uses 115 spares (40
-buffers and delay cells, 15 inverter pairs and 45 spare inputs as loads) for
-the inputs of the ingress, configuration and divider interfaces and three
-scan inputs. The layout notes list it and its trials, and ``make
-spare-report`` counts what stays free, 1,971 cells in all. Most of the used
-spares stand in the west band beside S0 and S1, so a later change there has
-fewer of them to choose from.
+Release 1.3 was such a change: its hold patch used 115 spares to delay 94
+inputs (run record 012). Release 1.5's inputs meet hold without it, so every
+spare of its layout is free, which ``make spare-report`` checks.
 
 Known weaknesses
 ----------------
 
 - Timing that touches the register files rests on their typical-only
   Liberty and on their empty layout, so it is an estimate.
-- The ingress inputs keep as little as +11.6 ps of setup at SS with the
-  hand-off parasitics, since the hold patch delays them (see the hand-off
-  section).
 - The bench does not exercise mode shift (the scan shift simulation does), and
-  the verification page lists one mutant that survives with the reason.
+  the verification page lists the mutants that survive, with the reasons.
+- Release 1.5's power figure is that of the bench workload, and the gates
+  save less in steady traffic (see Power).
 
 Hand-off views
 --------------
 
-The views of the block come from the final layout (the hold patch variant
-of the flow, whose DEF and GDS sign-off reads). A release holds them in
+The views of the block come from the final layout (the ECO variant of the
+flow, whose DEF and GDS sign-off reads). A release holds them in
 ``handoff/``, except the four that are too large for a repository, which
 ``handoff/sarawak_tam_manifest.tsv`` lists with their size and SHA-256.
 ``make handoff`` builds every view and the manifest into ``build/handoff/``
@@ -251,7 +284,7 @@ Every committed view opens with a comment that names the make target, the
 database and the flow variant it was made from. None holds a date, host,
 user or absolute path, so a rebuild of the same commit gives the same files.
 ``make handoff`` made every file in the table. The committed views and the
-sizes are from run P (release 1.4), whose layout is release 1.3's.
+sizes are from FIGURE(signoff_run), release 1.5's layout.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -261,25 +294,25 @@ sizes are from run P (release 1.4), whose layout is release 1.3's.
      - Contents
      - Made from
    * - ``sarawak_tam.lef``
-     - ``handoff/`` (217 KB)
+     - ``handoff/`` (FIGURE(handoff_lef_size))
      - abstract with the size, the pins and their layers, the supply pins on
        M9 and the obstructions
      - the routed database
    * - ``sarawak_tam_func_ss.lib``, ``sarawak_tam_func_tt.lib``,
        ``sarawak_tam_func_ff.lib``
-     - ``handoff/`` (3.9 MB each)
+     - ``handoff/`` (FIGURE(handoff_func_lib_size) each)
      - timing model in mode func
      - the routed database and its parasitics, with the hand-off constraints
        of the same corner
    * - ``sarawak_tam_shift_ss.lib``, ``sarawak_tam_shift_tt.lib``,
        ``sarawak_tam_shift_ff.lib``
-     - ``handoff/`` (3.9 MB each)
+     - ``handoff/`` (FIGURE(handoff_shift_lib_size) each)
      - timing model in mode shift
      - as above
    * - ``sarawak_tam_func_ss.sdc``, ``sarawak_tam_func_tt.sdc``,
        ``sarawak_tam_func_ff.sdc``, ``sarawak_tam_shift_ss.sdc``,
        ``sarawak_tam_shift_tt.sdc``, ``sarawak_tam_shift_ff.sdc``
-     - ``handoff/`` (4 to 7 KB each)
+     - ``handoff/`` (FIGURE(handoff_sdc_size) each)
      - constraints that stand alone, one file for each mode and corner
      - the sign-off constraints and the clock arrivals of the routed
        database, by ``flow/scripts/handoff_sdc.py``
@@ -289,19 +322,19 @@ sizes are from run P (release 1.4), whose layout is release 1.3's.
      - the built views, by ``flow/scripts/handoff_manifest.py``, which fails
        on a missing or empty view
    * - ``sarawak_tam.gds``
-     - manifest only (99.2 MB)
+     - manifest only (FIGURE(handoff_gds_size))
      - merged layout
      - a copy of the GDS that sign-off reads
    * - ``sarawak_tam.v``
-     - manifest only (16.5 MB)
+     - manifest only (FIGURE(handoff_netlist_size))
      - physical netlist, with every cell and the supply connections
      - the routed database
    * - ``sarawak_tam_sim.v``
-     - manifest only (9.1 MB)
+     - manifest only (FIGURE(handoff_sim_netlist_size))
      - simulation netlist, without fillers, decaps and taps
      - the routed database
    * - ``sarawak_tam.spef``
-     - manifest only (87.3 MB)
+     - manifest only (FIGURE(handoff_spef_size))
      - parasitics of every net
      - extraction of the routed database with the kit's rules
 
@@ -329,36 +362,36 @@ minimum period and pulse width, and the capacitance of every port. Inputs
 held by case analysis in a mode have no arc in that mode's model. Every arc
 of mode func is related to ``clk_fast``. A port on clk_div2 or clk_div4 gets
 the arc from the clk_fast edge on which the divided clock rises, through the
-clock gate. The model cannot tell which clk_fast edges those are, so the top
+divider's clock gate. The model cannot tell which clk_fast edges those are, so the top
 must time the test port against clk_div2 and the configuration ports against
 clk_div4, for example with clocks of the divided waveform on the block's
 ``clk_fast`` pin and the paths between different clocks cut, as the model
 check does. In mode shift every arc is related to ``scan_clk``.
 
-.. list-table:: Clock pins in the models of run O, at an ideal clock edge (ps)
+.. list-table:: Clock pins in the models, at an ideal clock edge (ps)
    :header-rows: 1
 
    * - Model
      - Insertion, earliest to latest register
      - Minimum period
    * - func SS
-     - 275.8 to 339.2
-     - 624.3
+     - FIGURE(model_func_ss_insertion_ps)
+     - FIGURE(model_func_ss_min_period_ps)
    * - func TT
-     - 204.9 to 253.3
-     - 433.4
+     - FIGURE(model_func_tt_insertion_ps)
+     - FIGURE(model_func_tt_min_period_ps)
    * - func FF
-     - 165.1 to 204.6
-     - 358.1
+     - FIGURE(model_func_ff_insertion_ps)
+     - FIGURE(model_func_ff_min_period_ps)
    * - shift SS
-     - 273.1 to 338.7
-     - 1,141.8
+     - FIGURE(model_shift_ss_insertion_ps)
+     - FIGURE(model_shift_ss_min_period_ps)
    * - shift TT
-     - 202.6 to 252.7
-     - 770.9
+     - FIGURE(model_shift_tt_insertion_ps)
+     - FIGURE(model_shift_tt_min_period_ps)
    * - shift FF
-     - 163.1 to 204.1
-     - 573.8
+     - FIGURE(model_shift_ff_insertion_ps)
+     - FIGURE(model_shift_ff_min_period_ps)
 
 Each clock-to-output arc comes twice. The plain group holds the late delays
 and the group with ``sdf_cond : "1'b1"`` the early ones, so a timer that takes
@@ -380,16 +413,16 @@ scan_clk tree against the block's insertion. The func models time
 Constraints
 ~~~~~~~~~~~
 
-The sign-off constraints count each port budget from the clock arrival at
-the register nearest the clock's mean arrival, which a helper of the
-sign-off installation finds during timing. The hand-off constraints write
-that arrival in as a number, so they source nothing. An input's ``-max``
-delay is the budget plus the late arrival at that register and its ``-min``
-delay the budget plus the early arrival. Outputs take the early arrival for
-``-max`` and the late one for ``-min``, with the sign reversed. The arrival
-differs from corner to corner, hence one file for each mode and corner. For
-example, ingress at SS in run O gets ``-max 637.683``, which is the 290 ps budget
-plus the late arrival of 347.683 ps at the reference register.
+The sign-off constraints count each port budget from the clock arrival at the
+register nearest the clock's mean arrival, which a helper of the sign-off
+installation finds during timing. The hand-off constraints write that arrival
+in as a number, so they source nothing. An input's ``-max`` delay is the
+budget plus the late arrival at that register and its ``-min`` delay the
+budget plus the early arrival. Outputs take the early arrival for ``-max`` and
+the late one for ``-min``, with the sign reversed. The arrival differs from
+corner to corner, hence one file for each mode and corner. For example,
+ingress at SS in run O gets ``-max 637.683``, which is the 290 ps budget plus
+the late arrival of 347.683 ps at the reference register.
 
 clk_div2 and clk_div4 are made inside the block, and a port delay against a
 generated clock would count the clock's latency up to its gate a second
@@ -407,56 +440,47 @@ The hand-off constraints are stricter than sign-off's at the outputs. With a
 reference register, sign-off credits an output path with the clock buffers
 that its launching register shares with the reference register. The top gets
 no such credit, because the register that captures the output there shares no
-buffer inside the block. The credit is 23 to 29 ps at the egress outputs and
-up to 44 ps at the others (func SS). Run J missed the hand-off constraints at
-``eg_valid[7]`` (-9.6 ps) and ``eg_start`` at SS, so the ECO's repair now works
-to an egress budget 30 ps tighter than the specification's, and the block
-meets the hand-off constraints in both modes at every corner.
+buffer inside the block. In run O the credit was 23 to 29 ps at the egress
+outputs and up to 44 ps at the others (func SS). Run J missed the hand-off
+constraints at ``eg_valid[7]`` (-9.6 ps) and ``eg_start`` at SS, so the ECO's
+repair now works to an egress budget 30 ps tighter than the specification's,
+which leaves room for the credit.
 
-.. list-table:: Worst slack on run O's layout, sign-off constraints against
-   hand-off constraints (ps, ``make handoff-check``)
+.. list-table:: Worst slack on release 1.5's layout, sign-off constraints
+   against hand-off constraints (ps, ``make handoff-check``)
    :header-rows: 1
 
    * - Mode, corner
      - Setup
      - Hold
    * - func SS
-     - 11.6 / 11.6
-     - 32.3 / 32.3
+     - FIGURE(handoff_check_func_ss_setup_ps)
+     - FIGURE(handoff_check_func_ss_hold_ps)
    * - func TT
-     - 120.5 / 120.5
-     - 17.3 / 17.3
+     - FIGURE(handoff_check_func_tt_setup_ps)
+     - FIGURE(handoff_check_func_tt_hold_ps)
    * - func FF
-     - 178.3 / 178.3
-     - 5.2 / 5.2
+     - FIGURE(handoff_check_func_ff_setup_ps)
+     - FIGURE(handoff_check_func_ff_hold_ps)
    * - shift SS
-     - 614.1 / 614.1
-     - 32.3 / 32.3
+     - FIGURE(handoff_check_shift_ss_setup_ps)
+     - FIGURE(handoff_check_shift_ss_hold_ps)
    * - shift TT
-     - 623.2 / 623.2
-     - 17.3 / 17.3
+     - FIGURE(handoff_check_shift_tt_setup_ps)
+     - FIGURE(handoff_check_shift_tt_hold_ps)
    * - shift FF
-     - 626.5 / 626.5
-     - 5.2 / 5.2
+     - FIGURE(handoff_check_shift_ff_setup_ps)
+     - FIGURE(handoff_check_shift_ff_hold_ps)
 
-The worst setup slack in mode func is at an input that the hold patch
-delays, ``ig_data[85]`` at SS and TT and ``div_sync`` at FF, and both sets of
-constraints give it the same figure. The tightest egress outputs with the
-hand-off constraints are ``eg_start`` at +16.8 ps and ``eg_valid`` at
-+23.0 ps (func SS). In mode func the inner paths have more room than the
-egress outputs at every corner, and the worst of those outputs is
-``eg_start[2]`` (SS +16.8 ps, TT +123.1 ps, FF +184.2 ps), which sign-off
-credits with 23.3, 16.8 and 24.2 ps of shared clock path. In mode shift the
-worst hold slack is now that of an inner path at every corner, the same as
-in mode func, because the patch also delays ``scan_in[13]``, which was the
-worst at SS and TT in run N (+20.5 and +16.3 ps).
+Each entry gives the slack with the sign-off constraints and then with the
+hand-off constraints. The tightest egress output with the hand-off
+constraints is FIGURE(tightest_egress_output) at func SS, which sign-off
+credits with FIGURE(tightest_egress_credit_ps) of shared clock path. In
+run O it was ``eg_start[2]`` at +16.8 ps, with 23.3 ps of credit.
 
 These slacks come from the project's own extraction, so they differ from
-sign-off's figures. The worst inner path at func SS has +18.7 ps here and
-+22.3 ps in sign-off. The patched ingress inputs differ more, and
-``ig_data[85]`` has +11.6 ps at SS and +120.5 ps at TT here, where sign-off
-gives it +24.4 ps and +128.9 ps. The block meets the hand-off constraints in
-both modes at every corner.
+sign-off's figures. The worst inner path at func SS has
+FIGURE(worst_inner_func_ss_own_ps) here and FIGURE(setup_ss_ps) in sign-off.
 
 Parasitics
 ~~~~~~~~~~
@@ -518,13 +542,13 @@ Not built or not checked
 - The reset inputs are left out of the model check. Their bound in the
   constraints ignores the clock latency, which a model cannot express, so the
   model gives them a recovery arc against ``clk_fast`` instead.
-- The top needs no input driver of its own for hold. Release 1.2 missed hold
-  at 61 inputs when read without the drivers that the sign-off constraints
-  assume (``BUFx2_ASAP7_75t_R``), by up to 13.1 ps at ``ig_valid[2]`` in
-  mode shift at FF, so its top had to drive every input from such a buffer
-  or slower. Release 1.3's hold patch (layout notes, Hold patch) adds delay
-  to 94 inputs with spare cells, and ``make input-hold`` now finds every
-  input at +1.5 ps or more without drivers and +6.5 ps or more with them, in
-  both modes at SS, TT and FF. The patch costs the ingress inputs setup at
-  SS, where the least is +11.6 ps (``ig_data[85]``, with the driver and the
-  hand-off parasitics).
+- The top needs no input driver of its own for hold. The sign-off
+  constraints assume a ``BUFx2_ASAP7_75t_R`` in front of every input, and
+  the flow repairs hold both with and without it (layout notes, Hold at the
+  inputs). ``make input-hold`` finds every input at
+  FIGURE(input_hold_undriven_ps) or more without drivers and
+  FIGURE(input_hold_driven_ps) or more with them, in both modes at SS, TT
+  and FF, and the least setup at SS is FIGURE(input_setup_ss_ps), with the
+  driver and the hand-off parasitics. Release 1.2's top had to drive every
+  input from such a buffer or a slower one, and releases 1.3 and 1.4 met
+  hold without it by a metal-only patch.
