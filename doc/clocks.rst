@@ -4,11 +4,14 @@ Sarawak-TAM clocks
 Sarawak-TAM has one clock pin for normal operation, ``clk_fast`` at
 1,555.2 MHz. The block makes clk_div2 and clk_div4 itself, with two
 integrated clock gates (ICG) fed from the clk_fast tree, and a phase counter
-on clk_fast decides which clk_fast pulses each gate lets through. In mode
-``shift`` the root mux selects ``scan_clk`` and both gates are held open, so
-the same trees carry scan_clk to every flop. This page shows how the trees and
-the dividers were built, the insertion and skew that the routed layout
-reaches, and the simulation that shows the dividers keep their phase.
+on clk_fast decides which clk_fast pulses each gate lets through. Another 113
+gates stop clk_fast at register-file ports and register groups in the cycles
+in which they have nothing to load. In mode ``shift`` the root mux selects
+``scan_clk`` and ``test_mode`` holds every gate open, so the same trees carry
+scan_clk to every flop and register-file clock pin. This page shows how the
+trees, the dividers and the gates were built, the insertion and skew that the
+routed layout reaches, and the simulation that shows the dividers keep their
+phase.
 
 Trees
 -----
@@ -27,28 +30,47 @@ make it add buffers that it does not need. Its skew bound of 40 ps and its
 slew limit are in the tool settings. A clk_fast flop sits about five
 buffers below the root mux.
 
-The two gates are sinks of the clk_fast tree, and each divided tree is built
-below its gate. The builder put the gate of the large clk_div2 tree (4,363
-flops) two buffers below the root mux and the gate of the small clk_div4 tree
-(178 flops) one buffer deeper. With about three and two buffers below the
-gates, both divided trees land within a few picoseconds of clk_fast's mean,
-as the table below shows. Seen from the pin at SS, the clk_div2 gate
-output switches about 160 ps after the pin and the clk_div4 gate output about
-230 ps after it.
+The two divider gates are sinks of the clk_fast tree, and each divided tree is
+built below its gate. In run O the builder put the gate of the large clk_div2
+tree (4,363 flops) two buffers below the root mux and the gate of the small
+clk_div4 tree (178 flops) one buffer deeper. With about three and two buffers
+below the gates, both divided trees land within a few picoseconds of
+clk_fast's mean, as the table below shows. Seen from the pin at SS, the
+clk_div2 gate output switches about 160 ps after the pin and the clk_div4 gate
+output about 230 ps after it.
+
+The 96 register-group gates are cells of the netlist, placed like any other
+cell, and the builder treats them as it treats the divider gates: each gate
+is a sink of the clk_fast tree, and the flops behind it get a tree of their
+own below it. A register behind a gate is thus one gate deeper than its
+neighbours, and the clock table counts it with the rest of its domain.
 
 The 24 register files have 48 clock pins, and their inputs need 50 ps of hold
-at every corner. ``clock_tree.tcl`` takes the clock pins off the clock nets
-before the tree is built, so that the builder does not give them a tree of
-their own. Once the register tree stands, ``cts.tcl`` gives each macro a
-branch that starts one level above its nearest leaf: a small driver on the
-trunk beside the driver of that leaf's feed, and a BUFx12f beside the clock
-pins. The branch skips a leaf stage, so the macro is clocked ahead of the
-flops that launch into it. The driver's cell (BUFx2 to BUFx6f) is chosen at
-that point so that the macro lands as early as possible but no more than 45 ps
-before the latest register at SS, which keeps the domain's skew, macros
-included, under 60 ps. The table shows the macro pins apart: in run O they
-arrive 19 ps before the registers' mean at SS and 12 ps before it at FF. Run
-record 007 gives the hold cells that this saved.
+at every corner. 17 of the pins sit behind a port gate, which the wrapper puts
+in front of the pin. ``clock_tree.tcl`` takes the clock pins off the clock
+nets before the tree is built, so that the builder does not give them a tree
+of their own. For a gated pin it takes the gate's clock input off instead, so
+the gate stays with its pin. Once the register tree stands, ``cts.tcl`` gives
+each macro a branch that starts one level above its nearest leaf: a small
+driver on the trunk beside the driver of that leaf's feed, and a BUFx12f
+beside the clock pins. A branch starts only above a leaf whose two stages
+above it are buffers, never inside the tree of a register gate. An ungated
+pin hangs on the BUFx12f. A gated pin hangs on it through its gate, which is
+moved beside the pin, and a BUFx6f of its own, also beside the pin, because
+the ICGx1 alone would give the macro pin an edge of about 320 ps at SS. The
+gate and the BUFx6f are dont_touch, so that later repair leaves the branch as
+it is.
+
+The branch skips a leaf stage, so the macro is clocked ahead of the flops
+that launch into it. The driver's cell (BUFx2 to BUFx6f) is chosen at that
+point so that the earliest of the macro's pins lands as early as possible but
+no more than 45 ps before the latest register at SS, which keeps the domain's
+skew, macros included, under 60 ps. A gated pin lands later than an ungated
+pin of the same macro by the delay of its gate and its buffer. The table
+shows the macro pins apart: on release 1.5's layout they arrive
+FIGURE(macro_lead_ss_ps) before the registers' mean at SS and
+FIGURE(macro_lead_ff_ps) before it at FF (in run O, without port gates, 19
+and 12 ps). Run record 007 gives the hold cells that this saved.
 
 The 512 ingress capture registers, which the ``ig_*`` ports reach through
 buffers alone, get branches of the same kind. Their ports' minimum input
@@ -79,11 +101,11 @@ lists are written again for the scan shift simulation.
 Insertion and skew
 ------------------
 
-``make clock-report`` reads the final database (the ECO-repaired layout with
-the hold patch) in four sessions, one for each mode and corner, since a
-generated clock's latency mixes the corners when both are loaded. Each
-session extracts the wires and reads every flop, latch and macro clock pin
-that a clock reaches. Insertion is the mean of the early and late arrival of
+``make clock-report`` reads the final database (the ECO variant) in four
+sessions, one for each mode and corner, since a generated clock's latency
+mixes the corners when both are loaded. Each session extracts the wires and
+reads every flop, latch and macro clock pin that a clock reaches, through
+the gates as well. Insertion is the mean of the early and late arrival of
 the rising clock edge with the derates taken off. A crossing's figure is the
 insertion at the capturing clock pin less that at the launching one, over
 every timed path between the two clocks, and the table gives the pair with
@@ -94,11 +116,14 @@ writes the same table into this folder.
 
 .. include:: clock_table.rst
 
-The worst crossing in run O is 24.2 ps at SS, from the clk_div2 lockup latch
-at the end of scan chain 15 into the clk_div4 reset synchronizer, well inside
-the 60 ps cap. scan_clk has no insertion cap, and its skew over all 16,112
-sinks is the same 42.6 ps as clk_fast's, which the early ingress and macro
-branches set (run K, before the ingress branches: 28 ps).
+On release 1.5's layout the worst crossing is FIGURE(crossing_skew_worst_ps)
+at SS, between FIGURE(crossing_worst_pins). scan_clk has no insertion cap, and
+its skew over all its sinks is FIGURE(scan_clk_skew_ss_ps) at SS, against
+FIGURE(clk_fast_skew_ss_ps) for clk_fast. In run O, before the gates, the
+worst crossing was 24.2 ps, from the clk_div2 lockup latch at the end of scan
+chain 15 into the clk_div4 reset synchronizer, and both skews were 42.6 ps,
+set by the early ingress and macro branches (run K, before the ingress
+branches: 28 ps).
 
 Dividers
 --------
@@ -116,6 +141,35 @@ Outside reset the counter does not jump. It pauses for as many cycles as it
 is ahead (0 to 3), with both enables low, so a realignment only drops pulses
 and stretches a low level. While all three resets are asserted, the same
 pulse loads the counter directly.
+
+Clock gates
+-----------
+
+Every gate, the divider's two included, is the kit's ICGx1 behind
+``tam_clock_gate``, so each passes whole clk_fast pulses or none, as the
+dividers do. The 17 port gates take the register that already drives the
+port's enable pin, a full cycle ahead of the edge, and the 96 register-group
+gates take the group's load condition or a narrower one, from registers
+through at most three gates. The unit page (Sarawak-TAM unit boundaries,
+Memory wrappers and Register clock gates) lists every gate with its enable.
+The timing checks each enable at its gate as it checks a register's data
+input.
+
+``test_mode`` drives the test enable of every gate. In mode ``shift`` it is
+high, so every gate is open whatever its enable. The enables come from scan
+flops and change with every shift, and a gate that followed them would drop
+scan_clk pulses and break its chain. With every gate open, each chain shifts,
+and the register files are clocked in every scan_clk cycle, as before the
+gates. ``scan_en`` could open them instead, so that capture cycles would
+exercise the enables, but no capture cycle is timed, and ``test_mode`` keeps
+the gates off the ``scan_en`` tree. In mode func the constraints hold
+``test_mode`` low by case analysis, so the timing sees every gate follow its
+enable.
+
+A gate held open changes power alone, because every gated register group
+loads only under its enable and a register file does nothing on an edge where
+its port enable is low. A gate that stays closed where it should open loses
+loads, which the verification page (Mutants) shows with a stuck enable.
 
 Divider simulation
 ------------------
@@ -137,8 +191,8 @@ power-on, at each of the four phase offsets outside reset, with a single
 domain in reset, and as direct loads under all three resets. It then checks
 mode shift and the ticks for the clk_fast logic.
 
-``make divider-netlist-sim`` runs run O's routed netlist, the whole block
-driven from its pins, for 410 clk_fast cycles at SS and again at FF. The
+``make divider-netlist-sim`` runs the routed netlist, the whole block driven
+from its pins, for 410 clk_fast cycles at SS and again at FF. The
 delays come from SDF written from the routed database with the same
 extraction as the clock table, using the mean of early and late delays. The
 kit's cell models carry the timing checks, and a violation would make the
@@ -146,7 +200,8 @@ flop's output unknown. The bench watches one flop of each domain, the one
 nearest its domain's mean arrival, and the two gate outputs. It gives eight
 sync pulses: a load at power-on, a pause from each of the four offsets, and
 loads from the three other offsets. Inputs change a quarter period after the
-watched clk_fast edge. Both benches pass.
+watched clk_fast edge. Both benches pass on run O's netlist, whose figures
+the table and the log below give.
 
 .. list-table:: Divider simulations of run O, shortest levels and worst rising-edge offset (ps)
    :header-rows: 1
