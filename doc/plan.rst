@@ -77,7 +77,9 @@ clk_div4 one in four. Their rising edges are clk_fast rising edges one gate
 delay later, and their high time is half a clk_fast period (25% and 12.5%
 duty). In mode ``shift`` the gates' test enable is high, so every tree carries
 scan_clk. The three clocks are synchronous and every crossing between them is
-timed as one clk_fast cycle, with no synchronizer.
+timed as one clk_fast cycle, with no synchronizer. Further clock gates on
+clk_fast stop register-file ports and register groups in their idle cycles
+(Clock gating, below).
 
 Divider and sync
 ~~~~~~~~~~~~~~~~
@@ -105,6 +107,29 @@ While all three resets are asserted together, the counter keeps running and a
 sync pulse loads it directly (no pause). This gives four-state simulation and
 the chip a known phase before any domain leaves reset. No reset of a single
 domain touches the counter.
+
+Clock gating
+~~~~~~~~~~~~
+
+Most of the block's power goes into the register files' clock pins, which
+take their energy on every clock edge, whether the port reads, writes or
+does nothing. A port whose enable is low in many cycles therefore gets an
+ICG on its own registered enable, the register that already drives the
+macro's enable pin. Those are the read clocks of the eight slot memories,
+both clocks of both tap-map pages, the write clock of the substitution map
+and the write clocks of the four generator-state macros, 17 ports in all. The
+other ports run in nearly every cycle of steady traffic or have their enable
+tied high, so a gate would save nothing there.
+
+Register groups of at least 16 flops that load in few cycles get an ICG of
+their own, 96 in all. Each gate's enable is the group's load condition, or a
+narrower one where the registers are read only under it. The gates are
+instantiated in the RTL beside their registers, and the unit page lists each.
+
+Every gate takes ``test_mode`` as its test enable, as the divider's gates do,
+so in mode ``shift`` every gate is open and every chain shifts. An enable
+must never drop a load that the function needs. A gate held open changes
+power alone.
 
 Resets
 ------
@@ -161,11 +186,11 @@ Modes
 
 Mode ``func`` is normal operation with ``test_mode`` and ``scan_en`` low. In
 mode ``shift`` ``test_mode`` and ``scan_en`` are high, scan_clk clocks every
-flop through the root mux and both clock gates, the reset synchronizers'
+flop through the root mux and the open clock gates, the reset synchronizers'
 outputs are held inactive, and sixteen scan chains run from ``scan_in[i]`` to
-``scan_out[i]``. Every flop except the reset synchronizers becomes an ASAP7 scan
-flop (SDFH). Its only output is QN, so each chain inverts at every flop. The
-chains are stitched by location, each inside one clock domain where it can
+``scan_out[i]``. Every flop except the reset synchronizers becomes an ASAP7
+scan flop (SDFH). Its only output is QN, so each chain inverts at every flop.
+The chains are stitched by location, each inside one clock domain where it can
 be, with a lockup latch where a chain changes domain.
 
 Units and pipeline
@@ -378,12 +403,12 @@ macro.
 Memories
 --------
 
-All 24 macros are clocked by clk_fast on both ports. Each sits behind a
-wrapper of its type, which carries the project's own two-port model of the
-kit cell, built from its Liberty pin list, with a write mask whose set bits
-are written (replaced). Read data is registered in the macro and appears one
-clk_fast cycle after the read address (218 ps after the edge in the typical
-view).
+All 24 macros are clocked by clk_fast on both ports, 17 of the ports through a
+clock gate (Clock gating). Each sits behind a wrapper of its type, which
+carries the project's own two-port model of the kit cell, built from its
+Liberty pin list, with a write mask whose set bits are written (replaced).
+Read data is registered in the macro and appears one clk_fast cycle after the
+read address (218 ps after the edge in the typical view).
 
 .. list-table::
    :header-rows: 1
@@ -477,6 +502,8 @@ clk_fast enters in the south middle. Its tree aims at 300 to 330 ps
 insertion at SS (limit 380 ps). The 48 macro clock pins hang on the register
 tree on branches of their own, which start a level above the leaves and land
 the macros up to 45 ps before the latest register, for their 50 ps of hold.
+A gated pin keeps its gate beside the pin, with a buffer of its own after it,
+on its macro's branch.
 The divided trees start at their gates beside the root mux, one gate behind
 clk_fast, and are balanced to land within 30 ps of clk_fast's mean arrival at
 the crossing registers (limit 60 ps of skew, and 450 ps of insertion with the
@@ -520,12 +547,14 @@ registers, never by exceptions.
 Power and IR drop
 -----------------
 
-Static IR drop is at most 3% per rail at the workload's power, with 2.2 mW
-for each slot memory and 1.0 mW for each 64 x 64 macro (33.6 mW of macros in
-all). Sign-off counts more than that. It adds these figures to the
-fakeregfile Liberty's own clock-pin power of about 8.4 mW a macro, so it sees
-238 mW of macros and about 299 mW in all, 10 W/mm2 over the die. We size the
-grid for sign-off's count, so the stated power is covered as well.
+Static IR drop is at most 3% per rail at the workload's power, with 2.2 mW for
+each slot memory and 1.0 mW for each 64 x 64 macro (33.6 mW of macros in all).
+Sign-off counts more than that. It adds these figures to the fakeregfile
+Liberty's own clock-pin power of about 8.4 mW a macro, so it sees 238 mW of
+macros and about 299 mW in all, 10 W/mm2 over the die. We size the grid for
+sign-off's count, so the stated power is covered as well. Those are the
+figures without clock gating. With the gates, sign-off sees FIGURE(power_mw)
+at the bench workload, and the grid keeps the ungated sizing.
 
 The current is far from even. The north row of ten macros draws about
 95 mW in a strip 28 um high, and the two slot-memory columns draw 86 mW. The
