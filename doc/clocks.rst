@@ -166,10 +166,11 @@ the gates off the ``scan_en`` tree. In mode func the constraints hold
 ``test_mode`` low by case analysis, so the timing sees every gate follow its
 enable.
 
-A gate held open changes power alone, because every gated register group
-loads only under its enable and a register file does nothing on an edge where
-its port enable is low. A gate that stays closed where it should open loses
-loads, which the verification page (Mutants) shows with a stuck enable.
+A gate held open changes power alone, because every enable is its group's load
+condition, or a narrower one for registers that are read only under it, and a
+register file does nothing on an edge where its port enable is low. A gate
+that stays closed where it should open loses loads, which the verification
+page (Mutants) shows with a stuck enable.
 
 Divider simulation
 ------------------

@@ -124,9 +124,9 @@ test can see it, and each new check was seen to fail on the mutant that it was
 written for. With the new runs, sign-off run ``mutants_3`` (commit
 ``f16ebd4``) catches 29 of 30 mutants over all modules and 19 of 20 in control
 logic, against 28 of 30 and 16 of 20 in run E. The draw is the same, and
-sign-off proved mutants 0 and 96 equivalent in both. The whole sign-off of the
-final layout (runs K and M) gave the same figures, with 97.3% of lines and
-92.4% of branches covered.
+sign-off proved mutants 0 and 96 of that draw equivalent in both. The whole
+sign-off of the final layout (runs K and M) gave the same figures, with 97.3%
+of lines and 92.4% of branches covered.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +199,53 @@ a copy of the unit whose ``history`` register never loads. Sign-off's
 equivalence analysis of the whole block left the mutant undecided, so it stays
 listed as a survivor.
 
+Mutants on the clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gates of release 1.5 changed the netlist that the mutants are drawn
+from, so the draw is new. Sign-off's mutant check on the RTL of commit
+``d1698ef`` catches 29 of 30 mutants over all modules and 18 of 20 in control
+logic, and proves mutant 0 (a bit of the configuration unit's opcode compare)
+equivalent. Three mutants of the draw change a gate's enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Status
+   * - 15, ``tam_clock_gate`` in bank 0
+     - the enable of valid-flag block 6 inverted at the gate
+     - caught by random
+   * - 109, ``tam_slot_bank`` bank 1
+     - the row compare in the enable of valid-flag block 7 inverted
+     - caught by reset_div4
+   * - 96, ``tam_slot_bank`` bank 4
+     - the enable of valid-flag block 2 stuck at 0
+     - survives. A real fault, which the bench catches in four-state
+       simulation (below)
+
+Mutant 96 never opens the gate of rows 32 to 47 of bank 4, not even for the
+reset, so those 16 valid flags keep whatever they held at power-on. The mutant
+runs start every register at one, and a flag at one reads as the RTL's flag
+does for every word that the bench reads from those rows, so no output
+differs. In the team's four-state simulator the flags start unknown and stay
+so, and the bench fails. The fault is real: on the chip those flags would keep
+their power-on values and mark words of their rows valid or not at random, and
+only a start from all ones hides it. The bench is locked and the mutant runs
+keep their all-ones start, so mutant 96 stays listed as a survivor.
+
+The opposite fault, an enable stuck at 1, holds a gate open. Every enable is
+its group's load condition, or a narrower one for registers that are read
+only under it, and a register file does nothing on an edge where its port
+enable is low, so such a gate changes power alone, and no bench can see it.
+
+The other two survivors are not on the gating. Mutant 102 is mutant 104 of
+the earlier draw (``last_valid`` of pair 2 set by a clk_fast reset), whose
+argument and proof stand above. Mutant 23 sets the valid flag of a row of
+bank 7 on a clk_fast reset instead of clearing it. It survives, and why no
+run sees it has not been worked out yet.
+
 Known weaknesses
 ----------------
 
@@ -208,5 +255,10 @@ conflicting tap-map row at the decoder, which no port can create.
 Timing that touches the register files rests on their typical-only Liberty,
 which the constraints derate twice as much as the cells, and on their empty
 layout, so it is an estimate. Every input meets hold without the input
-drivers that the constraints assume since release 1.3's hold patch, by
-+1.5 ps at the least (``make input-hold``, mode shift at FF).
+drivers that the constraints assume, since the flow repairs hold in modes
+without them as well, by FIGURE(input_hold_undriven_ps) at the least (``make
+input-hold``). Releases 1.3 and 1.4 got there by a metal-only patch.
+
+The mutant runs start from all ones, so a register group whose gate never
+opens, and which the bench only ever needs at one, shows only in four-state
+simulation (mutant 96).
