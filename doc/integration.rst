@@ -358,11 +358,11 @@ Timing models
 Each model is one cell, ``sarawak_tam``, with setup and hold arcs on every
 timed input, clock-to-output arcs on every output, the insertion of the clock
 tree (``min_clock_tree_path`` and ``max_clock_tree_path``), the clock's
-minimum period and pulse width, and the capacitance of every port. Inputs
-held by case analysis in a mode have no arc in that mode's model. Every arc
-of mode func is related to ``clk_fast``. A port on clk_div2 or clk_div4 gets
-the arc from the clk_fast edge on which the divided clock rises, through the
-divider's clock gate. The model cannot tell which clk_fast edges those are, so the top
+minimum period and pulse width, and the capacitance of every port. Inputs held
+by case analysis in a mode have no arc in that mode's model. Every arc of mode
+func is related to ``clk_fast``. A port on clk_div2 or clk_div4 gets the arc
+from the clk_fast edge on which the divided clock rises, through the divider's
+clock gate. The model cannot tell which clk_fast edges those are, so the top
 must time the test port against clk_div2 and the configuration ports against
 clk_div4, for example with clocks of the divided waveform on the block's
 ``clk_fast`` pin and the paths between different clocks cut, as the model
@@ -421,7 +421,7 @@ budget plus the late arrival at that register and its ``-min`` delay the
 budget plus the early arrival. Outputs take the early arrival for ``-max`` and
 the late one for ``-min``, with the sign reversed. The arrival differs from
 corner to corner, hence one file for each mode and corner. For example,
-ingress at SS in run O gets ``-max 637.683``, which is the 290 ps budget plus
+ingress at SS in run O got ``-max 637.683``, which is the 290 ps budget plus
 the late arrival of 347.683 ps at the reference register.
 
 clk_div2 and clk_div4 are made inside the block, and a port delay against a

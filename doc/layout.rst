@@ -447,17 +447,17 @@ Spare report
 the ECO's) and writes ``build/spare_report/spare_report.rst`` in about two
 seconds. A metal-only change gives it the patch list that made its layout
 (``SPARE_PATCH``). A spare that the list names is used, as a buffer, in an
-inverter pair or as a load, and every other spare but the tie cells is free. The report counts the spares by kind
-(the kit cell without its drive and flavour, so that BUFx2 and BUFx6f are both
-BUF) and by ninth of the core (SW to NE), used and free, with their area
-against the standard-cell area (without fillers, taps and macros) and the
-core's utilization with and without them. The used spares are also counted by
-use. For every register (every sequential cell but the spares) and every port
-(the centre of its pin shapes) it gives the Manhattan distance to the nearest
-spare of each kind, used or free, and to the nearest group of each type (the
-mean of its cells' centres), with the median, the 90th and 99th percentiles
-and the worst, named. A last line gives, for each kind, how many groups still
-hold one free.
+inverter pair or as a load, and every other spare but the tie cells is free.
+The report counts the spares by kind (the kit cell without its drive and
+flavour, so that BUFx2 and BUFx6f are both BUF) and by ninth of the core (SW
+to NE), used and free, with their area against the standard-cell area (without
+fillers, taps and macros) and the core's utilization with and without them.
+The used spares are also counted by use. For every register (every sequential
+cell but the spares) and every port (the centre of its pin shapes) it gives
+the Manhattan distance to the nearest spare of each kind, used or free, and to
+the nearest group of each type (the mean of its cells' centres), with the
+median, the 90th and 99th percentiles and the worst, named. A last line gives,
+for each kind, how many groups still hold one free.
 
 The list holds one row for each change, and a row of a pair names both
 spares. Each listed spare must be wired as its row says:
