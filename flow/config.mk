@@ -45,7 +45,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_SUPPLY_LAYER = M9
 
 # Floorplan
-# The die follows from the netlist's area in PRE_FLOORPLAN_TCL.
+# PRE_FLOORPLAN_TCL derives the die from the netlist's area and prints it.
 export FLOORPLAN_UTILIZATION = 0.62
 export FLOORPLAN_ASPECT = 1.25
 export FLOORPLAN_MARGIN = 2.16
@@ -117,7 +117,7 @@ export MACRO_GATED_BUFFER = BUFx6f_ASAP7_75t_L
 # cells have small inputs, so that the trunks keep the timing that the tree
 # was balanced for.
 export MACRO_CLOCK_DRIVERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-export MACRO_CLOCK_SKEW = 45
+export MACRO_CLOCK_SKEW = 40
 # The ingress registers hang on branches of the same kind, in groups along
 # the west edge. Their lead on the mean at SS (ps) is set so that the 2 ps
 # more that routing gives them still leaves them inside sign-off's port
