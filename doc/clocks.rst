@@ -51,26 +51,28 @@ in front of the pin. ``clock_tree.tcl`` takes the clock pins off the clock
 nets before the tree is built, so that the builder does not give them a tree
 of their own. For a gated pin it takes the gate's clock input off instead, so
 the gate stays with its pin. Once the register tree stands, ``cts.tcl`` gives
-each macro a branch that starts one level above its nearest leaf: a small
-driver on the trunk beside the driver of that leaf's feed, and a BUFx12f
-beside the clock pins. A branch starts only above a leaf whose two stages
-above it are buffers, never inside the tree of a register gate. An ungated
-pin hangs on the BUFx12f. A gated pin hangs on it through its gate, which is
-moved beside the pin, and a BUFx6f of its own, also beside the pin, because
-the ICGx1 alone would give the macro pin an edge of about 320 ps at SS. The
-gate and the BUFx6f are dont_touch, so that later repair leaves the branch as
-it is.
+each macro's ungated pins a branch that starts one level above its nearest
+leaf: a small driver on the trunk beside the driver of that leaf's feed, and
+a BUFx12f beside the clock pins. A branch starts only above a leaf whose two
+stages above it are buffers, on the register tree itself and never behind a
+register gate. Each gated pin gets a branch of its own that starts one
+buffer stage higher, to make up for the gate's delay: a driver, the gate,
+moved beside the pin, and a BUFx6f between the gate and
+the pin, because the ICGx1 alone would give the macro pin an edge of about
+320 ps at SS. Our first layout hung the gate on the macro's BUFx12f
+instead, and that extra stage put the slot memories' read clocks up to 55 ps
+after the latest register at SS (114 ps of clk_fast skew). The gates and the
+buffers are dont_touch, so that later repair leaves the branches as they are.
 
 The branch skips a leaf stage, so the macro is clocked ahead of the flops
-that launch into it. The driver's cell (BUFx2 to BUFx6f) is chosen at that
-point so that the earliest of the macro's pins lands as early as possible but
-no more than 45 ps before the latest register at SS, which keeps the domain's
-skew, macros included, under 60 ps. A gated pin lands later than an ungated
-pin of the same macro by the delay of its gate and its buffer. The table
-shows the macro pins apart: on release 1.5's layout they arrive
-FIGURE(macro_lead_ss_ps) before the registers' mean at SS and
-FIGURE(macro_lead_ff_ps) before it at FF (in run O, without port gates, 19
-and 12 ps). Run record 007 gives the hold cells that this saved.
+that launch into it. Each driver's cell (BUFx2 to BUFx6f) is chosen at that
+point so that the branch's earliest pin lands as early as possible but no
+more than 40 ps before the latest flop at SS, which keeps the domain's skew,
+macros included, under 60 ps. A gated pin lands later than an ungated pin by
+about the delay of its gate. The table shows the macro pins apart: on release
+1.5's layout they arrive FIGURE(macro_lead_ss_ps) before the registers' mean
+at SS and FIGURE(macro_lead_ff_ps) before it at FF (in run O, without port
+gates, 19 and 12 ps). Run record 007 gives the hold cells that this saved.
 
 The 512 ingress capture registers, which the ``ig_*`` ports reach through
 buffers alone, get branches of the same kind. Their ports' minimum input
