@@ -179,6 +179,9 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
 eco: final
 	$(call stage,eco,$(ECO_RESULTS)/6_final.gds,$(RESULTS)/final.inputs.sha256 $(ROOT)/flow/scripts/eco.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/merge_gds.py,$(FLOW_SETTINGS))
+	$(PYTHON) $(ROOT)/flow/scripts/power_sources.py $(FINAL_RESULTS)/6_final.def $(FLOW_DIR)/power_sources.toml
+	@cmp -s $(FLOW_DIR)/power_sources.toml $(ROOT)/signoff/power_sources.toml || \
+		echo "note: signoff/power_sources.toml differs from the routed layout's; copy $(FLOW_DIR)/power_sources.toml over it"
 
 do-eco:
 	rm -rf $(ECO_RESULTS)
