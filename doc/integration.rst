@@ -3,18 +3,18 @@ Integration notes
 
 These notes are for the chip team that places three Sarawak-TAM instances, one
 per switching section. Ports and packets are in the interface specification,
-behaviour in the Sarawak-TAM specification. Figures come from
-FIGURE(signoff_run) of the run table, the clean-clone sign-off of release
-1.5's final layout, unless a line names another run. Releases 1.3 and 1.4
-share one layout, whose figures are in run records 012 and 013.
+behaviour in the Sarawak-TAM specification. Figures come from run Q of the run
+table, the clean-clone sign-off of release 1.5's final layout, unless a line
+names another run. Releases 1.3 and 1.4 share one layout, whose figures are in
+run records 012 and 013.
 
 Outline and pins
 ----------------
 
-The block is FIGURE(outline_um), with its signals on M2 to M7 and its supply
-grid up to M9, where the VDD and VSS pins are. Release 1.5's outline is
-derived from its own netlist, so it differs from the 151.794 by 189.810 um of
-releases 1.0 to 1.4, and the pins move with their edges. The macros are the
+The block is 151.794 by 189.810 um, with its signals on M2 to M7 and its
+supply grid up to M9, where the VDD and VSS pins are. Release 1.5 keeps the
+outline of releases 1.0 to 1.4, although its own netlist would have given a
+smaller one, and every pin stands where release 1.4 had it. The macros are the
 flow's fakeregfile register files, whose Liberty view is typical only, so
 every timing figure that touches them is an estimate, and whose GDS is empty
 (see the hand-off views below).
@@ -80,27 +80,27 @@ crossing. The insertion that the neighbours must match is that of clk_fast.
      - SS min / mean / max
      - FF min / mean / max
    * - clk_fast
-     - FIGURE(clk_fast_insertion_ss_ps)
-     - FIGURE(clk_fast_insertion_ff_ps)
+     - 281.9 / 306.7 / 336.8
+     - 160.4 / 186.0 / 212.2
    * - clk_div2
-     - FIGURE(clk_div2_insertion_ss_ps)
-     - FIGURE(clk_div2_insertion_ff_ps)
+     - 292.7 / 298.2 / 308.7
+     - 172.7 / 178.1 / 187.1
    * - clk_div4
-     - FIGURE(clk_div4_insertion_ss_ps)
-     - FIGURE(clk_div4_insertion_ff_ps)
+     - 305.2 / 308.4 / 314.8
+     - 179.2 / 182.2 / 185.6
    * - scan_clk (mode shift)
-     - FIGURE(scan_clk_insertion_ss_ps)
-     - FIGURE(scan_clk_insertion_ff_ps)
+     - 280.0 / 302.5 / 334.9
+     - 159.0 / 182.3 / 210.7
 
-The register files are clocked up to FIGURE(macro_lead_ps) ahead of the flops,
-which their 50 ps of hold asks for. The 512 ingress capture registers are
-clocked up to FIGURE(ingress_lead_ss_ps) ahead of the mean at SS
-(FIGURE(ingress_lead_ff_ps) at FF), within sign-off's window of 5% of the
-period for registers on port paths. The ingress budgets count from the mean,
-so the hand-off constraints and models already hold this lead, and the ingress
-neighbour's outputs must meet them. The ingress and egress neighbours build
-their trees to the same insertion, so the top should balance its clk_fast
-branch to each instance to within the skew that those interfaces allow.
+The register files are clocked up to 24.8 ps ahead of the flops' mean at SS
+and 25.6 ps at FF, which their 50 ps of hold asks for. The 512 ingress capture
+registers are clocked up to 24.3 ps ahead of the mean at SS (18.3 ps at FF),
+within sign-off's window of 5% of the period for registers on port paths. The
+ingress budgets count from the mean, so the hand-off constraints and models
+already hold this lead, and the ingress neighbour's outputs must meet them.
+The ingress and egress neighbours build their trees to the same insertion, so
+the top should balance its clk_fast branch to each instance to within the skew
+that those interfaces allow.
 
 Inside the block, 115 clock gates cut clk_fast: the divider's two, one on
 each of 17 register-file ports and one on each of 96 register groups. Each
@@ -153,7 +153,8 @@ the enable that the port or group already has. A gate passes the clock pulse
 of a cycle only when its enable is high in that cycle, and in mode shift
 ``test_mode`` holds every gate open. The gating analysis put the saving at the
 bench workload at about 49 mW for the ports and 7 mW for the register groups.
-Sign-off gives release 1.5 FIGURE(power_mw) at the bench workload (TT).
+Sign-off gives release 1.5 240.72 mW at the bench workload (TT), 56.31 mW
+less than release 1.4, with 188.39 mW in the register files.
 
 The saving depends on the traffic. The bench workload includes the resets,
 the sweep and the configuration, in which no lane reads. In steady traffic
@@ -163,14 +164,13 @@ top should therefore budget the block's power for its own traffic, not for
 the bench's.
 
 The block assumes a bump array with each rail's bumps 50 um apart both ways
-and 16 um pads, in rows that alternate VDD and VSS bumps 25 um apart,
-centred on the block (VDD at x = 13.4, 63.4 and 113.4 um, VSS 25 um east of
-each, rows at y = 19.9, 69.9, 119.9 and 169.9 um). Each pad feeds every M9
-strap of its rail under it. Sign-off's static drop at the bench workload is
-FIGURE(ir_drop_vdd_percent) on VDD and FIGURE(ir_drop_vss_percent) on VSS,
-against 2.36% and 2.50% without the gates (release 1.4). The chip's grid and
-bumps must stay within the rest of the 3% per rail. The feed points are in
-``signoff/power_sources.toml``.
+and 16 um pads, in rows that alternate VDD and VSS bumps 25 um apart, centred
+on the block (VDD at x = 13.4, 63.4 and 113.4 um, VSS 25 um east of each, rows
+at y = 19.9, 69.9, 119.9 and 169.9 um). Each pad feeds every M9 strap of its
+rail under it. Sign-off's static drop at the bench workload is 1.71% on VDD
+and 2.40% on VSS, against 2.36% and 2.50% without the gates (release 1.4). The
+chip's grid and bumps must stay within the rest of the 3% per rail. The feed
+points are in ``signoff/power_sources.toml``.
 
 Test
 ----
@@ -189,16 +189,14 @@ and outputs have a 2 ns budget against scan_clk. In mode func ``test_mode``,
 Spare cells and metal-only changes
 ----------------------------------
 
-The base layers hold FIGURE(spare_cells) spare cells in
-FIGURE(spare_logic_groups) logic groups and FIGURE(spare_timing_groups) timing
-groups (FIGURE(spare_area_um2), FIGURE(spare_area_percent) of the cell area),
-so that a change after the masks can be made in metal. The layout notes give
-the kinds, their placement, the ties and the reasons. Each logic group holds
-two inverters, a BUFx2 and a BUFx6f, two NAND2 and two NOR2, an AOI21, an
-OAI21, an XOR2, an XNOR2, an AO22 (a 2:1 mux with one of the inverters), a
-plain flop and one of each delay cell HB1 to HB4. A timing group holds a
-BUFx2, an HB1, an HB2 and an HB4. Every spare is RVT, and every input is tied
-low by the group's own TIELOx1.
+The base layers hold 2,245 spare cells in 110 logic groups and 31 timing
+groups (201.7 um2, 1.84% of the cell area), so that a change after the masks
+can be made in metal. The layout notes give the kinds, their placement, the
+ties and the reasons. Each logic group holds two inverters, a BUFx2 and a
+BUFx6f, two NAND2 and two NOR2, an AOI21, an OAI21, an XOR2, an XNOR2, an AO22
+(a 2:1 mux with one of the inverters), a plain flop and one of each delay cell
+HB1 to HB4. A timing group holds a BUFx2, an HB1, an HB2 and an HB4. Every
+spare is RVT, and every input is tied low by the group's own TIELOx1.
 
 Release 1.5's groups are placed by the same rules as those of releases 1.2
 to 1.4, which stood as follows in run N, and ``make spare-report`` counts
@@ -224,9 +222,9 @@ them by region.
      - 8, 3, 3
      - 192, 313, 249
 
-Every register has a logic group within FIGURE(spare_register_reach_um) and
-every port within FIGURE(spare_port_reach_um) (``make spare-report``, which
-also names the nearest spare of each kind).
+Every register has a logic group within 19.1 um and every port within
+31.5 um (``make spare-report``, which also names the nearest spare of each
+kind).
 
 A metal-only change keeps every cell, filler and tap where it is and changes
 only signal wiring on M2 to M7 and the vias V1 to V6. The base layers, M1
@@ -284,7 +282,7 @@ Every committed view opens with a comment that names the make target, the
 database and the flow variant it was made from. None holds a date, host,
 user or absolute path, so a rebuild of the same commit gives the same files.
 ``make handoff`` made every file in the table. The committed views and the
-sizes are from FIGURE(signoff_run), release 1.5's layout.
+sizes are from run Q, release 1.5's layout.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -294,25 +292,25 @@ sizes are from FIGURE(signoff_run), release 1.5's layout.
      - Contents
      - Made from
    * - ``sarawak_tam.lef``
-     - ``handoff/`` (FIGURE(handoff_lef_size))
+     - ``handoff/`` (222 KB)
      - abstract with the size, the pins and their layers, the supply pins on
        M9 and the obstructions
      - the routed database
    * - ``sarawak_tam_func_ss.lib``, ``sarawak_tam_func_tt.lib``,
        ``sarawak_tam_func_ff.lib``
-     - ``handoff/`` (FIGURE(handoff_func_lib_size) each)
+     - ``handoff/`` (3.9 to 4.1 MB each)
      - timing model in mode func
      - the routed database and its parasitics, with the hand-off constraints
        of the same corner
    * - ``sarawak_tam_shift_ss.lib``, ``sarawak_tam_shift_tt.lib``,
        ``sarawak_tam_shift_ff.lib``
-     - ``handoff/`` (FIGURE(handoff_shift_lib_size) each)
+     - ``handoff/`` (4.0 to 4.1 MB each)
      - timing model in mode shift
      - as above
    * - ``sarawak_tam_func_ss.sdc``, ``sarawak_tam_func_tt.sdc``,
        ``sarawak_tam_func_ff.sdc``, ``sarawak_tam_shift_ss.sdc``,
        ``sarawak_tam_shift_tt.sdc``, ``sarawak_tam_shift_ff.sdc``
-     - ``handoff/`` (FIGURE(handoff_sdc_size) each)
+     - ``handoff/`` (4 to 7 KB each)
      - constraints that stand alone, one file for each mode and corner
      - the sign-off constraints and the clock arrivals of the routed
        database, by ``flow/scripts/handoff_sdc.py``
@@ -322,19 +320,19 @@ sizes are from FIGURE(signoff_run), release 1.5's layout.
      - the built views, by ``flow/scripts/handoff_manifest.py``, which fails
        on a missing or empty view
    * - ``sarawak_tam.gds``
-     - manifest only (FIGURE(handoff_gds_size))
+     - manifest only (99.2 MB)
      - merged layout
      - a copy of the GDS that sign-off reads
    * - ``sarawak_tam.v``
-     - manifest only (FIGURE(handoff_netlist_size))
+     - manifest only (16.4 MB)
      - physical netlist, with every cell and the supply connections
      - the routed database
    * - ``sarawak_tam_sim.v``
-     - manifest only (FIGURE(handoff_sim_netlist_size))
+     - manifest only (8.9 MB)
      - simulation netlist, without fillers, decaps and taps
      - the routed database
    * - ``sarawak_tam.spef``
-     - manifest only (FIGURE(handoff_spef_size))
+     - manifest only (87.3 MB)
      - parasitics of every net
      - extraction of the routed database with the kit's rules
 
@@ -375,23 +373,23 @@ check does. In mode shift every arc is related to ``scan_clk``.
      - Insertion, earliest to latest register
      - Minimum period
    * - func SS
-     - FIGURE(model_func_ss_insertion_ps)
-     - FIGURE(model_func_ss_min_period_ps)
+     - 264.6 to 347.4
+     - 622.2
    * - func TT
-     - FIGURE(model_func_tt_insertion_ps)
-     - FIGURE(model_func_tt_min_period_ps)
+     - 197.2 to 262.0
+     - 430.4
    * - func FF
-     - FIGURE(model_func_ff_insertion_ps)
-     - FIGURE(model_func_ff_min_period_ps)
+     - 155.8 to 218.0
+     - 367.8
    * - shift SS
-     - FIGURE(model_shift_ss_insertion_ps)
-     - FIGURE(model_shift_ss_min_period_ps)
+     - 261.6 to 346.5
+     - 1,134.3
    * - shift TT
-     - FIGURE(model_shift_tt_insertion_ps)
-     - FIGURE(model_shift_tt_min_period_ps)
+     - 194.7 to 261.2
+     - 760.9
    * - shift FF
-     - FIGURE(model_shift_ff_insertion_ps)
-     - FIGURE(model_shift_ff_min_period_ps)
+     - 153.6 to 217.2
+     - 559.8
 
 Each clock-to-output arc comes twice. The plain group holds the late delays
 and the group with ``sdf_cond : "1'b1"`` the early ones, so a timer that takes
@@ -454,33 +452,33 @@ which leaves room for the credit.
      - Setup
      - Hold
    * - func SS
-     - FIGURE(handoff_check_func_ss_setup_ps)
-     - FIGURE(handoff_check_func_ss_hold_ps)
+     - 20.8 / 13.0
+     - 28.0 / 28.0
    * - func TT
-     - FIGURE(handoff_check_func_tt_setup_ps)
-     - FIGURE(handoff_check_func_tt_hold_ps)
+     - 131.4 / 114.3
+     - 14.5 / 14.5
    * - func FF
-     - FIGURE(handoff_check_func_ff_setup_ps)
-     - FIGURE(handoff_check_func_ff_hold_ps)
+     - 176.1 / 168.0
+     - 5.2 / 5.2
    * - shift SS
-     - FIGURE(handoff_check_shift_ss_setup_ps)
-     - FIGURE(handoff_check_shift_ss_hold_ps)
+     - 616.2 / 616.2
+     - 9.5 / 9.5
    * - shift TT
-     - FIGURE(handoff_check_shift_tt_setup_ps)
-     - FIGURE(handoff_check_shift_tt_hold_ps)
+     - 624.8 / 624.8
+     - 9.9 / 9.9
    * - shift FF
-     - FIGURE(handoff_check_shift_ff_setup_ps)
-     - FIGURE(handoff_check_shift_ff_hold_ps)
+     - 629.9 / 629.9
+     - 5.2 / 5.2
 
 Each entry gives the slack with the sign-off constraints and then with the
-hand-off constraints. The tightest egress output with the hand-off
-constraints is FIGURE(tightest_egress_output) at func SS, which sign-off
-credits with FIGURE(tightest_egress_credit_ps) of shared clock path. In
-run O it was ``eg_start[2]`` at +16.8 ps, with 23.3 ps of credit.
+hand-off constraints. The tightest egress output with the hand-off constraints
+is ``eg_start[6]`` at +13.0 ps (func SS), which sign-off credits with 24.5 ps
+of shared clock path. In run O it was ``eg_start[2]`` at +16.8 ps, with
+23.3 ps of credit.
 
 These slacks come from the project's own extraction, so they differ from
-sign-off's figures. The worst inner path at func SS has
-FIGURE(worst_inner_func_ss_own_ps) here and FIGURE(setup_ss_ps) in sign-off.
+sign-off's figures. The worst inner path at func SS has +20.8 ps here
+and +28.3 ps in sign-off.
 
 Parasitics
 ~~~~~~~~~~
@@ -545,10 +543,9 @@ Not built or not checked
 - The top needs no input driver of its own for hold. The sign-off
   constraints assume a ``BUFx2_ASAP7_75t_R`` in front of every input, and
   the flow repairs hold both with and without it (layout notes, Hold at the
-  inputs). ``make input-hold`` finds every input at
-  FIGURE(input_hold_undriven_ps) or more without drivers and
-  FIGURE(input_hold_driven_ps) or more with them, in both modes at SS, TT
-  and FF, and the least setup at SS is FIGURE(input_setup_ss_ps), with the
-  driver and the hand-off parasitics. Release 1.2's top had to drive every
-  input from such a buffer or a slower one, and releases 1.3 and 1.4 met
-  hold without it by a metal-only patch.
+  inputs). ``make input-hold`` finds every input at +5.1 ps or more without
+  drivers and +7.7 ps or more with them, in both modes at SS, TT and FF, and
+  the least setup at SS is +23.9 ps (``ig_data[33]``), with the driver and
+  the hand-off parasitics. Release 1.2's top had to drive every input from
+  such a buffer or a slower one, and releases 1.3 and 1.4 met hold without
+  it by a metal-only patch.
