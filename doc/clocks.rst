@@ -70,9 +70,9 @@ point so that the branch's earliest pin lands as early as possible but no
 more than 40 ps before the latest flop at SS, which keeps the domain's skew,
 macros included, under 60 ps. A gated pin lands later than an ungated pin by
 about the delay of its gate. The table shows the macro pins apart: on release
-1.5's layout they arrive FIGURE(macro_lead_ss_ps) before the registers' mean
-at SS and FIGURE(macro_lead_ff_ps) before it at FF (in run O, without port
-gates, 19 and 12 ps). Run record 007 gives the hold cells that this saved.
+1.5's layout they arrive 11.3 ps before the registers' mean at SS and 8.8 ps
+before it at FF (in run O, without port gates, 19 and 12 ps). Run record 007
+gives the hold cells that this saved.
 
 The 512 ingress capture registers, which the ``ig_*`` ports reach through
 buffers alone, get branches of the same kind. Their ports' minimum input
@@ -118,14 +118,15 @@ writes the same table into this folder.
 
 .. include:: clock_table.rst
 
-On release 1.5's layout the worst crossing is FIGURE(crossing_skew_worst_ps)
-at SS, between FIGURE(crossing_worst_pins). scan_clk has no insertion cap, and
-its skew over all its sinks is FIGURE(scan_clk_skew_ss_ps) at SS, against
-FIGURE(clk_fast_skew_ss_ps) for clk_fast. In run O, before the gates, the
-worst crossing was 24.2 ps, from the clk_div2 lockup latch at the end of scan
-chain 15 into the clk_div4 reset synchronizer, and both skews were 42.6 ps,
-set by the early ingress and macro branches (run K, before the ingress
-branches: 28 ps).
+On release 1.5's layout the worst crossing is 33.0 ps at SS (33.4 ps at FF),
+from the clk_div2 register
+``g_lane[0].u_lane/u_checker/g_slot[1].result_row[10]`` into the clk_fast
+register ``g_lane[0].u_lane/write_data[10]``. scan_clk has no insertion cap,
+and its skew over all its sinks is 54.8 ps at SS, the same as that of
+clk_fast. In run O, before the gates, the worst crossing was 24.2 ps,
+from the clk_div2 lockup latch at the end of scan chain 15 into the clk_div4
+reset synchronizer, and both skews were 42.6 ps, set by the early ingress and
+macro branches (run K, before the ingress branches: 28 ps).
 
 Dividers
 --------

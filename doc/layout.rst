@@ -593,11 +593,11 @@ the same 5 ps, and the ECO repairs the few endpoints that they leave short
 (99% within 2.6 ps), and sign-off's least hold was +3.2 ps at FF. The
 margin is thus at the edge of what the two layouts support: an endpoint that
 the ECO left at exactly 5 ps with run M's worst lead would read -0.5 ps at
-sign-off, and a new layout needs ``make hold-margin`` again. On release
-1.5's layout the ECO read hold at most FIGURE(hold_margin_eco_worst_ps) above
-sign-off at FF. A margin of 9 ps after the tree and 11 ps after global
-route, each step's own worst figure, gave 581 more hold cells in a trial on
-the same netlist for the same final slack.
+sign-off, and a new layout needs ``make hold-margin`` again. Release 1.5's
+layout, whose least hold at sign-off is +2.3 ps at FF, has not been measured
+this way yet. A margin of 9 ps after the tree and 11 ps after global route,
+each step's own worst figure, gave 581 more hold cells in a trial on the same
+netlist for the same final slack.
 
 The ingress registers hang on clock branches of their own that land them up
 to 27 ps ahead of the mean at SS, and the scan chains are ordered again by
@@ -633,9 +633,8 @@ without their ``set_driving_cell`` line, each mode at SS, TT and FF. It lists
 each input's setup and hold slack and the register that captures its worst
 hold path, and fails on any miss, and on a table that is missing or holds an
 unreadable slack (seen with one slack replaced by a letter). On release 1.5's
-layout the least hold slack is FIGURE(input_hold_undriven_ps) without the
-drivers and FIGURE(input_hold_driven_ps) with them, and the least setup slack
-at SS is FIGURE(input_setup_ss_ps).
+layout the least hold slack is +5.1 ps without the drivers and +7.7 ps with
+them, and the least setup slack at SS is +23.9 ps.
 
 Floorplan check
 ---------------

@@ -553,7 +553,7 @@ Sign-off counts more than that. It adds these figures to the fakeregfile
 Liberty's own clock-pin power of about 8.4 mW a macro, so it sees 238 mW of
 macros and about 299 mW in all, 10 W/mm2 over the die. We size the grid for
 sign-off's count, so the stated power is covered as well. Those are the
-figures without clock gating. With the gates, sign-off sees FIGURE(power_mw)
+figures without clock gating. With the gates, sign-off sees 240.72 mW
 at the bench workload, and the grid keeps the ungated sizing.
 
 The current is far from even. The north row of ten macros draws about

@@ -256,7 +256,7 @@ Timing that touches the register files rests on their typical-only Liberty,
 which the constraints derate twice as much as the cells, and on their empty
 layout, so it is an estimate. Every input meets hold without the input
 drivers that the constraints assume, since the flow repairs hold in modes
-without them as well, by FIGURE(input_hold_undriven_ps) at the least (``make
+without them as well, by 5.1 ps at the least (``make
 input-hold``). Releases 1.3 and 1.4 got there by a metal-only patch.
 
 The mutant runs start from all ones, so a register group whose gate never
