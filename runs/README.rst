@@ -241,3 +241,28 @@ the standard-cell area.
      - 0
      - 10,995
      - ``013-handoff-views.rst``
+   * - Q trials
+     - d1698ef
+     - the gated RTL with the port gates behind each macro buffer (clk_fast
+       skew 114.3 ps at SS, insertion 399.9 ps), then on branches of their
+       own (69.1 ps), judged by the clock report
+     - +27.5 (flow)
+     - 0
+     - +5.1 (flow)
+     -
+     - 0
+     -
+     - ``014-clock-gating.rst``
+   * - Q
+     - d1698ef
+     - 113 clock gates, gated register-file pins one stage higher, frozen
+       outline, hold repaired without the port drivers; whole ``make
+       signoff`` from a clean clone and the release run (release 1.5, not
+       signed off: 1,731 hold cells)
+     - +28.3
+     - 0
+     - +2.3
+     - 92 over adjusted capacity
+     - 0
+     - 10,953
+     - ``014-clock-gating.rst``
