@@ -8,6 +8,12 @@ table, the clean-clone sign-off of release 1.5's final layout, unless a line
 names another run. Releases 1.3 and 1.4 share one layout, whose figures are in
 run records 012 and 013.
 
+Release 1.5 passed both sign-off runs but is not signed off, because its
+layout carries 1,731 hold cells where its target was about 978 (run record
+014). The signed-off release is 1.4, and a top that takes the block for
+tape-out should take the views and these notes at tag ``release-1.4``. The
+outline and the pins are the same in both.
+
 Outline and pins
 ----------------
 
