@@ -243,9 +243,12 @@ the standard-cell area.
      - ``013-handoff-views.rst``
    * - Q trials
      - d1698ef
-     - the gated RTL with the port gates behind each macro buffer (clk_fast
-       skew 114.3 ps at SS, insertion 399.9 ps), then on branches of their
-       own (69.1 ps), judged by the clock report
+     - a trial netlist with every register-file port gated (sign-off power
+       246.87 mW, flow only); the gated RTL with the port gates behind each
+       macro buffer (clk_fast skew 114.3 ps at SS, insertion 399.9 ps), then
+       on branches of their own (69.1 ps), judged by the clock report; the
+       first ``make signoff`` of run Q's layout at ``151bc4e``, which failed
+       the rebuilt check (no supply feed points written)
      - +27.5 (flow)
      - 0
      - +5.1 (flow)
