@@ -222,7 +222,10 @@ The layout needed four changes:
   and without the port drivers that the constraints assume, in place of
   release 1.3's hold patch, which was a list for release 1.2's layout.
 
-Tried and dropped:
+Tried and dropped. Before the RTL was written, a trial netlist with every
+one of the 48 register-file port clocks gated (the test enables tied low)
+went through the flow to check the gated branches, and sign-off's power
+check gave it 246.87 mW. The layouts of the RTL then went as follows.
 
 .. list-table::
    :header-rows: 1
