@@ -12,13 +12,22 @@ power report gave the reason for an RTL change after the freeze. Run Q adds
 Run Q is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
 ``7304a83``, in a checkout where the lock check applies, and the
 release run on the same build at commit ``c54c475``, which adds the
-recorded figures. They printed, in 28 minutes 50 seconds and RELEASE_TIME:
+recorded figures. They printed, in 28 minutes 50 seconds and 16 minutes 51
+seconds:
 
 .. code-block:: text
 
-SIGNOFF_LINES
+   SIGNOFF PASS sarawak_tam: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Power is 240.72 mW, so the target of 255 mW is met. The hold-cell target is
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      15 of 15 items passed, 20 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sarawak_tam: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Run Q's final DEF (md5 ``b98886787e070d9c...``) equals that of the working
+build from which the committed hand-off views were written. Power is 240.72
+mW, so the target of 255 mW is met. The hold-cell target is
 missed (1,731 hold cells against about 978, 10% above run M's 889), so
 release 1.4 stays the signed-off release and run Q is not tagged. The rest
 of this record gives the analysis, the gates, the figures and that miss.
