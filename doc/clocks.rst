@@ -60,8 +60,8 @@ buffer stage higher, to make up for the gate's delay: a driver, the gate,
 moved beside the pin, and a BUFx6f between the gate and
 the pin, because the ICGx1 alone would give the macro pin an edge of about
 320 ps at SS. Our first layout hung the gate on the macro's BUFx12f
-instead, and that extra stage put the slot memories' read clocks up to 55 ps
-after the latest register at SS (114 ps of clk_fast skew). The gates and the
+instead, and that extra stage put the slot memories' read clocks up to 67 ps
+after the latest flop at SS (114 ps of clk_fast skew). The gates and the
 buffers are dont_touch, so that later repair leaves the branches as they are.
 
 The branch skips a leaf stage, so the macro is clocked ahead of the flops

@@ -68,8 +68,8 @@ if {![llength $leaves]} {
 
 # Branch from the trunk above a leaf: a driver beside the driver of the
 # leaf's feed, or up more buffer stages, and a buffer at (x, y) that drives
-# a new clock net for the branch's loads. Returns the driver, the buffer, its net, the leaf's feed,
-# the trunk and the leaf's buffer.
+# a new clock net for the branch's loads. Returns the driver, the buffer,
+# its net, the leaf's feed, the trunk and the leaf's buffer.
 proc build_branch {block name leaf_net driver_master buffer_master x y {up 0}} {
     set leaf_buffer [[$leaf_net getFirstOutput] getInst]
     set feed [[$leaf_buffer findITerm A] getNet]
@@ -110,10 +110,10 @@ proc build_branch {block name leaf_net driver_master buffer_master x y {up 0}} {
 # beside the pin, and whose buffer sits between the gate and the pin, since
 # the gate alone gives the pin an edge of about 320 ps at SS. Behind the
 # macro buffer as well, the gated read clocks of the slot memories came up
-# to 55 ps after the latest register. The branch starts one buffer stage
-# higher than an ungated one, which makes up for the gate's delay: from the
-# same trunk the gated pins still landed up to 40 ps after the latest
-# register once routed.
+# to 67 ps after the latest flop. The branch starts one buffer stage higher
+# than an ungated one, which makes up for the gate's delay: from the same
+# trunk the gated pins still landed up to 11 ps after the latest flop once
+# routed.
 set driver_master [[ord::get_db] findMaster [lindex $::env(MACRO_CLOCK_DRIVERS) 0]]
 set macro_buffer [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set gated_buffer [[ord::get_db] findMaster $::env(MACRO_GATED_BUFFER)]
