@@ -11,18 +11,7 @@ out=$1
 mkdir -p "$out"
 
 # Design, bench and macro models from design.json
-python3 - "$root" > "$out/files.f" <<'PYTHON'
-import json, pathlib, sys
-root = pathlib.Path(sys.argv[1])
-design = json.loads((root / "design.json").read_text())
-bench = design["bench"]
-for folder in design.get("inc", []) + bench.get("inc", []):
-    print(f"+incdir+{root / folder}")
-for name in design["files"] + bench["files"]:
-    print(root / name)
-for model in sorted((root / "macros").glob("*.sv")):
-    print(model)
-PYTHON
+python3 "$root/tests/bench_files.py" "$root" > "$out/files.f"
 
 python3 "$here/probe.py" "$out/gating_probe.sv"
 

@@ -10,18 +10,7 @@ mkdir -p "$build"
 : "${SIMULATOR:?set by the tool settings}"
 
 # Design, bench and macro models from design.json
-python3 - "$root" > "$build/files.f" <<'PYTHON'
-import json, pathlib, sys
-root = pathlib.Path(sys.argv[1])
-design = json.loads((root / "design.json").read_text())
-bench = design["bench"]
-for folder in design.get("inc", []) + bench.get("inc", []):
-    print(f"+incdir+{root / folder}")
-for name in design["files"] + bench["files"]:
-    print(root / name)
-for model in sorted((root / "macros").glob("*.sv")):
-    print(model)
-PYTHON
+python3 "$root/tests/bench_files.py" "$root" > "$build/files.f"
 
 cd "$root"
 status=0
