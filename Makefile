@@ -56,7 +56,7 @@ FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl post_floorplan.tc
 PLACE_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl post_global_place.tcl scan_stitch.tcl \
 	report_place.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,clock_tree.tcl cts.tcl ingress_clock.tcl scan_order.tcl modes.tcl \
-	spares.tcl spare_keep_outs.tcl)
+	undriven_sdc.tcl spares.tcl spare_keep_outs.tcl)
 ROUTE_SCRIPTS = $(TOOLS_DIR)/finish_route.tcl $(FLOW_SCRIPTS)/global_route.tcl
 FINAL_SCRIPTS = $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/merge_gds.py
 FLOW_SETTINGS = $(FLOW_HOME) $(FLOW_CORES) $(FLOW_TOOL_ARGS)
@@ -137,6 +137,12 @@ do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) 5_route.odb.def
 
+# Global route alone, to judge a layout before its detailed route
+.PHONY: global-route
+global-route: cts
+	$(ORFS) do-5_1_grt
+	$(ORFS) 5_1_grt.odb.def
+
 # Merged GDS of a flow variant, from its final DEF and the cells' layouts.
 # The flow's own merge step writes the time of writing into the library and
 # every structure, so two builds of one layout gave two files. The project's
@@ -178,7 +184,8 @@ ECO_RESULTS := $(FLOW_DIR)/results/asap7/sarawak_tam/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
 eco: final
-	$(call stage,eco,$(ECO_RESULTS)/6_final.gds,$(RESULTS)/final.inputs.sha256 $(ROOT)/flow/scripts/eco.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/merge_gds.py,$(FLOW_SETTINGS))
+	$(call stage,eco,$(ECO_RESULTS)/6_final.gds,$(RESULTS)/final.inputs.sha256 $(ROOT)/flow/scripts/eco.tcl \
+		$(addprefix $(FLOW_SCRIPTS)/,modes.tcl undriven_sdc.tcl merge_gds.py),$(FLOW_SETTINGS))
 	$(PYTHON) $(ROOT)/flow/scripts/power_sources.py $(FINAL_RESULTS)/6_final.def $(FLOW_DIR)/power_sources.toml
 	@cmp -s $(FLOW_DIR)/power_sources.toml $(ROOT)/signoff/power_sources.toml || \
 		echo "note: signoff/power_sources.toml differs from the routed layout's; copy $(FLOW_DIR)/power_sources.toml over it"
@@ -251,6 +258,19 @@ hold-margin: hold-report
 		--stage "after the clock tree=$(HOLD_REPORT_DIR)/endpoints_4_cts.tsv" \
 		--stage "global route=$(HOLD_REPORT_DIR)/endpoints_5_1_grt.tsv" \
 		--stage "ECO=$(HOLD_REPORT_DIR)/endpoints_eco.tsv"
+
+# Lead of every register-file clock pin on the registers that launch into
+# it, in mode func at FF, where its inputs need their 50 ps of hold
+MACRO_LEADS_ODB ?= $(FINAL_RESULTS)/6_final.odb
+MACRO_LEADS_PARASITICS ?= extraction
+MACRO_LEADS_DATA ?= $(HOLD_REPORT_DIR)/macro_leads.tsv
+.PHONY: macro-leads
+
+macro-leads:
+	@mkdir -p $(dir $(MACRO_LEADS_DATA))
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/macro_leads.tcl RUN_LOG_NAME_STEM=macro_leads \
+		MACRO_LEADS_ODB=$(MACRO_LEADS_ODB) MACRO_LEADS_CORNER=fast \
+		MACRO_LEADS_PARASITICS=$(MACRO_LEADS_PARASITICS) MACRO_LEADS_DATA=$(MACRO_LEADS_DATA)
 
 clean:
 	rm -rf $(FLOW_DIR)

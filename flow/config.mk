@@ -115,9 +115,21 @@ export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export MACRO_GATED_BUFFER = BUFx6f_ASAP7_75t_L
 # Each macro branch has a driver on a trunk net of the register tree. These
 # cells have small inputs, so that the trunks keep the timing that the tree
-# was balanced for.
-export MACRO_CLOCK_DRIVERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+# was balanced for. RVT and LVT drivers of each size give steps of a few ps.
+export MACRO_CLOCK_DRIVERS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L \
+                             BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L
 export MACRO_CLOCK_SKEW = 40
+# A branch whose fastest driver still lands it this much after its bound
+# (ps) starts a buffer stage higher, and a register gate whose registers land
+# this much after the mean gets a driver of its own. No driver joins the top
+# CLOCK_BRANCH_TOP_STAGES stages below the root.
+export CLOCK_BRANCH_TOLERANCE = 5
+export CLOCK_BRANCH_TOP_STAGES = 2
+# Sizes for the driver of an upper trunk that carries branch drivers
+export TRUNK_DRIVERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# Sizes for the first buffer behind each divider gate
+export DIVIDED_CLOCK_BUFFERS = BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L \
+                               BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 # The ingress registers hang on branches of the same kind, in groups along
 # the west edge. Their lead on the mean at SS (ps) is set so that the 2 ps
 # more that routing gives them still leaves them inside sign-off's port
@@ -136,7 +148,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 # endpoint that meets the margin is padded (the layout notes give the
 # figures).
 export HOLD_SLACK_MARGIN = 5
-# Delay cells for the hold repair after the clock tree alone
+# Hold margin of the modes without the port drivers (ps), which the flow's
+# extraction judges
+export UNDRIVEN_HOLD_MARGIN = 1
+# Delay cells for the hold repairs, which no setup repair may use
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Global route

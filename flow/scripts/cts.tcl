@@ -215,10 +215,12 @@ proc slow_register_arrivals {} {
 }
 
 # Driver of a branch: the fastest of the cells that lands the branch no
-# earlier than the bound, or none, with the driver's loads on the leaf's own
-# feed, where even the slowest lands it too early. arrival_of is the command
-# that reads the branch's arrival.
-proc choose_branch_driver {driver buffer feed cells bound arrival_of} {
+# earlier than the bound, or none, with the driver's loads on the fallback
+# net, where even the slowest lands it too early. Where even the fastest lands
+# it more than CLOCK_BRANCH_TOLERANCE late, the driver moves up the tree one
+# buffer stage at a time, twice at most, as long as some cell still keeps to
+# the bound there. arrival_of is the command that reads the branch's arrival.
+proc fastest_at_bound {driver cells bound arrival_of} {
     set chosen {}
     foreach cell $cells {
         if {![replace_cell [$driver getName] $cell]} {
@@ -232,11 +234,62 @@ proc choose_branch_driver {driver buffer feed cells bound arrival_of} {
             set chosen [list $cell $arrival]
         }
     }
+    return $chosen
+}
+# A driver that moves up stands beside the driver of the trunk it joins, so
+# that its input loads the trunk at its source, where it delays the trunk's
+# far loads least. Beside the far loads, 35 drivers put the 1,401 registers
+# below one of them 14.5 ps after the mean in a trial.
+proc move_input {driver net location} {
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect $net
+    $driver setLocation {*}$location
+}
+# The top stages of the tree feed every register, so no driver joins them:
+# 26 drivers on one net two stages below the root made every register 7 ps
+# later in a trial.
+proc stages_from_root {net} {
+    set stages 0
+    while {[buffer_driven $net]} {
+        incr stages
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    return $stages
+}
+proc raise_driver {driver} {
+    set net [[$driver findITerm A] getNet]
+    if {![buffer_driven $net] || [stages_from_root $net] <= $::env(CLOCK_BRANCH_TOP_STAGES) + 1} {
+        return {}
+    }
+    set upper [[$net getFirstOutput] getInst]
+    set undo [list $net [$driver getLocation]]
+    set higher [[$upper findITerm A] getNet]
+    move_input $driver $higher [[[$higher getFirstOutput] getInst] getLocation]
+    return $undo
+}
+proc choose_branch_driver {driver buffer fallback cells bound arrival_of} {
+    set chosen [fastest_at_bound $driver $cells $bound $arrival_of]
+    set raised 0
+    while {[llength $chosen] && [lindex $chosen 1] > $bound + $::env(CLOCK_BRANCH_TOLERANCE) && $raised < 2} {
+        set undo [raise_driver $driver]
+        if {![llength $undo]} {
+            break
+        }
+        set higher [fastest_at_bound $driver $cells $bound $arrival_of]
+        if {![llength $higher]} {
+            move_input $driver {*}$undo
+            break
+        }
+        set chosen $higher
+        incr raised
+    }
+    set stages [expr {$raised ? ", $raised stage[expr {$raised > 1 ? "s" : ""}] higher" : ""}]
     if {[llength $chosen]} {
         set chosen [lindex $chosen 0]
         replace_cell [$driver getName] $chosen
-        set_dont_touch [get_cells [list [$driver getName] [$buffer getName]]]
-        return "through $chosen"
+        set_dont_touch [get_cells [concat [list [$driver getName]] [lmap cell $buffer {$cell getName}]]]
+        return "through $chosen$stages"
     }
     set driver_net [[$driver findITerm Y] getNet]
     set loads [lsearch -all -inline -not -exact [$driver_net getITerms] [$driver findITerm Y]]
@@ -246,16 +299,194 @@ proc choose_branch_driver {driver buffer feed cells bound arrival_of} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $driver_net
     foreach load $loads {
-        $load connect $feed
+        $load connect $fallback
     }
-    set_dont_touch [get_cells [$buffer getName]]
-    return "on the leaf's feed"
+    if {[llength $buffer]} {
+        set_dont_touch [get_cells [$buffer getName]]
+    }
+    return "on [$fallback getName]"
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Arrivals before the branch drivers
+# The register mean, the registers below each upper trunk against it, and
+# the divided clocks' means, which the steps after the branches hold to
+proc mean_arrival {pins} {
+    set arrivals [lmap pin $pins {slow_arrival $pin}]
+    if {"" in $arrivals} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set arrivals [slow_register_arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set tree_mean $mean
+
+# Registers below a trunk net through the tree's buffers, leaving out the
+# branches
+proc trunk_registers {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^clkbuf_(macro|ingress|gate)_} [$inst getName]]} {
+                    continue
+                }
+                if {[regexp {^(BUF|HB|INV|CKINV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend pins [get_pins [$inst getName]/CLK]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $pins
+}
+set trunk_offsets {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(BUF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [regexp {^clkbuf_(macro|ingress|gate)_} [$inst getName]]} {
+        continue
+    }
+    if {[stages_from_root $net] > $::env(CLOCK_BRANCH_TOP_STAGES) + 1 || [clock_domain $net] ne "clk_fast"} {
+        continue
+    }
+    set pins [trunk_registers $net]
+    if {[llength $pins]} {
+        dict set trunk_offsets [$net getName] [list $pins [expr {[mean_arrival $pins] - $tree_mean}]]
+    }
+}
+if {![dict size $trunk_offsets]} {
+    error "cts: no upper trunk of clk_fast found"
+}
+proc clock_mean {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        with_output_to_variable text [list report_arrival -scene slow $pin]
+        if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+            lappend arrivals [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {![llength $arrivals]} {
+        error "cts: no arrival of $clock"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set divided_means [dict create clk_div2 [clock_mean clk_div2] clk_div4 [clock_mean clk_div4]]
+
+# Register gates
+# The tree builder hangs a register gate on a leaf like a flop, so its
+# registers come a gate and a subtree after the rest: up to 30 ps at SS in
+# the first gated layout, which set the latest register and with it the
+# macros' bound. A gate whose registers land later than the mean by more than
+# CLOCK_BRANCH_TOLERANCE gets a driver of its own on the trunk above its
+# leaf, beside the driver of the leaf's feed, or beside the trunk's own
+# driver where the trunk is an upper one. Of the drivers, the one that lands
+# them nearest the mean is taken, and the gate stays on its leaf unless that
+# is nearer. These drivers go no higher, since every driver on the upper
+# trunks delays the registers below them.
+proc gated_registers {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|HB|INV|CKINV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend pins [get_pins [$inst getName]/CLK]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $pins
+}
+proc nearest_driver {driver cells target arrival_of} {
+    set chosen {}
+    foreach cell $cells {
+        if {![replace_cell [$driver getName] $cell]} {
+            error "cts: [$driver getName] cannot take $cell"
+        }
+        set arrival [{*}$arrival_of]
+        if {![llength $chosen] || abs($arrival - $target) < abs([lindex $chosen 1] - $target)} {
+            set chosen [list $cell $arrival [[$driver findITerm A] getNet] [$driver getLocation]]
+        }
+    }
+    return $chosen
+}
+set gate_branches 0
+foreach gate [$block getInsts] {
+    set gate_name [$gate getName]
+    if {![string match ICG* [[$gate getMaster] getName]] || $gate_name in $port_gates
+            || [regexp {u_gate_div[24]} $gate_name]} {
+        continue
+    }
+    set leaf_net [[$gate findITerm CLK] getNet]
+    if {$leaf_net eq "NULL" || ![buffer_driven $leaf_net] || [clock_domain $leaf_net] ne "clk_fast"} {
+        continue
+    }
+    set pins [gated_registers $gate]
+    if {![llength $pins]} {
+        error "cts: no register behind $gate_name"
+    }
+    set before [mean_arrival $pins]
+    if {$before eq "" || $before <= $mean + $::env(CLOCK_BRANCH_TOLERANCE)} {
+        continue
+    }
+    set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+    set feed_driver [[[$leaf_buffer findITerm A] getNet] getFirstOutput]
+    set trunk [[[$feed_driver getInst] findITerm A] getNet]
+    set name clkbuf_gate_[regsub -all {[^A-Za-z0-9]+} $gate_name _]
+    set driver [odb::dbInst_create $block $driver_master ${name}_driver]
+    set driver_net [odb::dbNet_create $block ${name}_net]
+    $driver_net setSigType CLOCK
+    [$driver findITerm A] connect $trunk
+    [$driver findITerm Y] connect $driver_net
+    if {[stages_from_root $trunk] <= $::env(CLOCK_BRANCH_TOP_STAGES) + 1} {
+        $driver setLocation {*}[[[$trunk getFirstOutput] getInst] getLocation]
+    } else {
+        $driver setLocation {*}[[$feed_driver getInst] getLocation]
+    }
+    $driver setPlacementStatus PLACED
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $driver_net
+    set arrival_of [list mean_arrival $pins]
+    set chosen [nearest_driver $driver $::env(MACRO_CLOCK_DRIVERS) $mean $arrival_of]
+    lassign $chosen cell arrival input location
+    if {abs($arrival - $mean) >= abs($before - $mean)} {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $leaf_net
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $driver_net
+        puts [format "cts: %s registers at %.1f ps, %.1f ps after the mean, left on its leaf" $gate_name \
+            $before [expr {$before - $mean}]]
+        continue
+    }
+    move_input $driver $input $location
+    replace_cell [$driver getName] $cell
+    set_dont_touch [get_cells [$driver getName]]
+    puts [format "cts: %s registers at %.1f ps, %.1f ps after the mean, now at %.1f ps through %s" \
+        $gate_name $before [expr {$before - $mean}] [mean_arrival $pins] $cell]
+    incr gate_branches
+}
+puts "cts: $gate_branches register gates on drivers of their own"
+
 set arrivals [slow_register_arrivals]
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set latest [tcl::mathfunc::max {*}$arrivals]
@@ -275,6 +506,86 @@ set_dont_touch [get_cells $port_gates]
 detailed_placement
 source [file dirname [info script]]/ingress_clock.tcl
 
+# Upper trunks
+# Branch drivers that moved up load the nets of the upper stages: in a
+# trial, 35 of them on one net put its 1,604 registers 12.8 ps after the mean,
+# up to 26.5 ps, which set clk_fast's skew and cost hold cells on the
+# write-back and tap-bank registers below it. Each such net's driver is
+# sized again among TRUNK_DRIVERS so that its registers come back to where
+# they stood against the mean before the branches.
+set loaded {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_(macro|ingress|gate)_.*_driver$} [$inst getName]]} {
+        set net_name [[[$inst findITerm A] getNet] getName]
+        if {[dict exists $trunk_offsets $net_name]} {
+            dict incr loaded $net_name
+        }
+    }
+}
+dict for {net_name count} $loaded {
+    lassign [dict get $trunk_offsets $net_name] pins offset
+    set trunk_driver [[[$block findNet $net_name] getFirstOutput] getInst]
+    set chosen {}
+    foreach cell [lsort -unique [concat [[$trunk_driver getMaster] getName] $::env(TRUNK_DRIVERS)]] {
+        replace_cell [$trunk_driver getName] $cell
+        set arrivals [slow_register_arrivals]
+        set now [expr {[mean_arrival $pins] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {![llength $chosen] || abs($now - $offset) < abs([lindex $chosen 1] - $offset)} {
+            set chosen [list $cell $now]
+        }
+    }
+    replace_cell [$trunk_driver getName] [lindex $chosen 0]
+    puts [format "cts: %s carries %d branch drivers, its %d registers %.1f ps after the mean as built, now %.1f through %s" \
+        $net_name $count [llength $pins] $offset [lindex $chosen 1] [lindex $chosen 0]]
+}
+
+# Divided clocks
+# The branch drivers that moved up load the upper trunks, which feed every
+# clk_fast register, and in the trials they made clk_fast's mean 4 to 9 ps
+# later. The divided clocks hang on the gates above those trunks, so the 577
+# checker paths from clk_div2 into clk_fast's write-back registers lost that
+# much hold and took a cell each. The first buffer behind each divider gate
+# is sized again among DIVIDED_CLOCK_BUFFERS to move its clock by as much as
+# clk_fast moved, so that the crossings keep the timing that the tree was
+# built with. A whole buffer in front of the clk_div2 gate, 22 ps at SS, gave
+# the clk_fast paths into clk_div2 that much less and cost 600 more cells.
+set arrivals [slow_register_arrivals]
+set shift [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $tree_mean}]
+foreach clock {clk_div2 clk_div4} gate_name {u_gate_div2 u_gate_div4} {
+    set gate ""
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [string first $gate_name [$inst getName]] >= 0} {
+            set gate $inst
+        }
+    }
+    if {$gate eq ""} {
+        error "cts: no gate for $clock"
+    }
+    set roots {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ne $gate && [regexp {^BUF} [[$inst getMaster] getName]]} {
+            lappend roots $inst
+        }
+    }
+    if {[llength $roots] != 1} {
+        error "cts: $clock has [llength $roots] buffers behind its gate"
+    }
+    set root [lindex $roots 0]
+    set target [expr {[dict get $divided_means $clock] + $shift}]
+    set chosen {}
+    foreach cell [lsort -unique [concat [[$root getMaster] getName] $::env(DIVIDED_CLOCK_BUFFERS)]] {
+        replace_cell [$root getName] $cell
+        set now [clock_mean $clock]
+        if {![llength $chosen] || abs($now - $target) < abs([lindex $chosen 1] - $target)} {
+            set chosen [list $cell $now]
+        }
+    }
+    replace_cell [$root getName] [lindex $chosen 0]
+    puts [format "cts: %s at %.1f ps before the branches, clk_fast %.1f ps later since, %s now %s at %.1f ps" \
+        $clock [dict get $divided_means $clock] $shift [$root getName] [lindex $chosen 0] [lindex $chosen 1]]
+}
+
 # Scan chains by clock leaf
 source [file dirname [info script]]/scan_order.tcl
 
@@ -293,7 +604,8 @@ report_clock_latency -digits 1
 # much as two buffers in 1.4 times the area of one. The macro inputs need
 # several buffers' worth each, and the ingress inputs one delay cell on
 # their early branches. The delay cells are barred again after this stage,
-# so that later steps neither add nor resize them.
+# and the hold repairs after the global route and in the ECO lift the bar
+# for themselves alone, so that no setup repair adds or resizes them.
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS) -verbose
@@ -301,7 +613,9 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR
 # Hold in mode shift
 # The flow times mode func, where the scan inputs are held still, so the
 # paths from scan_in to the first flop of each chain get their hold repair
-# here, with mode shift loaded beside it at both corners.
+# here, with mode shift loaded beside it at both corners. One repair over
+# every mode at once, in place of these two, put in 1,466 cells where the two
+# put in 1,243.
 source [file dirname [info script]]/modes.tcl
 define_modes
 estimate_parasitics -placement

@@ -164,11 +164,16 @@ if {$setup >= 0 && $hold >= $::env(HOLD_SLACK_MARGIN)} {
     # Repair
     # Only new and resized cells may change the netlist, so that their nets
     # are all that must be routed again. Pin swaps, clones, rebuilt logic and
-    # removed buffers would change nets that this round cannot find.
+    # removed buffers would change nets that this round cannot find. Hold may
+    # use the kit's delay cells, as after the tree and the global route, and
+    # setup is repaired first without them.
     global_route -start_incremental
     repair_design
-    repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS) -skip_pin_swap \
-        -skip_gate_cloning -skip_buffer_removal -skip_cell_moves -verbose
+    set only_new {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves -verbose}
+    repair_timing -setup -setup_margin 0 {*}$only_new
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_TOOL_ARGS) {*}$only_new
+    set_dont_use $::env(HOLD_CELLS)
     detailed_placement
     global_route -end_incremental
 

@@ -83,7 +83,10 @@ detailed_placement
 # Sign-off holds registers at ports within 32 ps of the mean at every corner,
 # and the lead is largest at SS. After routing these registers led by up to
 # 2 ps more. Where even the slowest driver lands a group too early, its
-# buffer hangs on the leaf's feed instead.
+# buffer hangs on the leaf's feed instead, and where even the fastest lands it
+# late, the driver moves up the tree as a macro's does. In run Q, without
+# that, groups 7 to 12 led by 3.4 to 17.9 ps and their inputs took two or
+# three delay cells each.
 proc earliest_arrival {net} {
     set earliest ""
     foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {

@@ -7,12 +7,18 @@
 # an input from a faster cell, whose sharper edge arrives earlier, so hold
 # is repaired in the modes without drivers as well. Those modes add nothing
 # to setup, which only gets easier without the drivers.
+# Their hold is judged by the project's input check, on the flow's own
+# extraction, which the ECO reads exactly, so they are repaired to
+# UNDRIVEN_HOLD_MARGIN in place of HOLD_SLACK_MARGIN. The repair takes one
+# margin for every mode, so their hold uncertainty is lowered by the
+# difference.
 source [file dirname [info script]]/undriven_sdc.tcl
 
 proc undriven_modes {} {
+    set credit [expr {$::env(HOLD_SLACK_MARGIN) - $::env(UNDRIVEN_HOLD_MARGIN)}]
     foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
         set undriven $::env(OBJECTS_DIR)/${mode}_undriven.sdc
-        if {[write_undriven_sdc $sdc $undriven] == 0} {
+        if {[write_undriven_sdc $sdc $undriven $credit] == 0} {
             error "modes: $sdc sets no port driver"
         }
         dict set ::undriven_sdc $mode $undriven

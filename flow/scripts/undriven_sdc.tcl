@@ -1,6 +1,7 @@
 # Constraints without the port drivers: a copy of an SDC file with every
-# set_driving_cell command left out, continued lines included
-proc write_undriven_sdc {from to} {
+# set_driving_cell command left out, continued lines included, and its hold
+# uncertainties lowered by hold_credit (ps)
+proc write_undriven_sdc {from to {hold_credit 0}} {
     set source [open $from]
     set lines [split [read $source] "\n"]
     close $source
@@ -14,6 +15,9 @@ proc write_undriven_sdc {from to} {
             }
             set skipping [string match {*\\} $line]
             continue
+        }
+        if {$hold_credit != 0 && [regexp {^(\s*set_clock_uncertainty\s+-hold\s+)([0-9.]+)(\s.*)$} $line -> head value tail]} {
+            set line "$head[expr {$value - $hold_credit}]$tail"
         }
         lappend kept $line
     }
