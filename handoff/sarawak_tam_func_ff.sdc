@@ -61,52 +61,52 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # Port budgets, against the mean arrival of each port's clock
 
 # Ingress and div_sync, west edge
-# clk_fast reaches u_tap/dec_slot_q[6][0]$_DFF_P_/CLK,
-# the register nearest its mean arrival of 186.347 ps, at 169.546 ps early and 203.147 ps late.
+# clk_fast reaches u_generator/word_q[337]$_DFF_P_/CLK,
+# the register nearest its mean arrival of 187.625 ps, at 171.442 ps early and 203.806 ps late.
 # Input budgets count from the late arrival for -max and from the early
 # one for -min, output budgets the other way round, so each delay below
 # is the budget plus or minus that arrival.
-set_input_delay -clock clk_fast -max 493.147 [get_ports {ig_data[*] ig_start[*] ig_valid[*]}]
-set_input_delay -clock clk_fast -min 169.546 [get_ports {ig_data[*] ig_start[*] ig_valid[*]}]
-set_input_delay -clock clk_fast -max 523.147 [get_ports div_sync]
-set_input_delay -clock clk_fast -min 169.546 [get_ports div_sync]
+set_input_delay -clock clk_fast -max 493.806 [get_ports {ig_data[*] ig_start[*] ig_valid[*]}]
+set_input_delay -clock clk_fast -min 171.442 [get_ports {ig_data[*] ig_start[*] ig_valid[*]}]
+set_input_delay -clock clk_fast -max 523.806 [get_ports div_sync]
+set_input_delay -clock clk_fast -min 171.442 [get_ports div_sync]
 
 # Egress, east edge
-set_output_delay -clock clk_fast -max 90.454 [get_ports {eg_data[*] eg_start[*] eg_valid[*]}]
-set_output_delay -clock clk_fast -min -203.147 [get_ports {eg_data[*] eg_start[*] eg_valid[*]}]
+set_output_delay -clock clk_fast -max 88.558 [get_ports {eg_data[*] eg_start[*] eg_valid[*]}]
+set_output_delay -clock clk_fast -min -203.806 [get_ports {eg_data[*] eg_start[*] eg_valid[*]}]
 
 # Test port, north edge
-# clk_div2 reaches u_testport/tp_data[159]$_DFF_P_/CLK,
-# the register nearest its mean arrival of 178.444 ps, at 162.271 ps early and 194.620 ps late.
+# clk_div2 reaches g_lane[5].u_lane/u_checker/g_slot[1].tally_expected_tail[30]$_DFF_P_/CLK,
+# the register nearest its mean arrival of 180.659 ps, at 165.105 ps early and 196.214 ps late.
 # clk_div2 is made inside the block, so its budgets refer to clk_div2_io,
 # a virtual clock with its waveform and uncertainty, whose edges are those
 # of the master clock at the block's pin.
 create_clock -name clk_div2_io -period 1286 -waveform {0 321.5}
 set_clock_uncertainty -setup 40 [get_clocks clk_div2_io]
 set_clock_uncertainty -hold 8 [get_clocks clk_div2_io]
-set_output_delay -clock clk_div2_io -max 537.729 [get_ports {tp_data[*] tp_start[*] tp_valid[*]}]
-set_output_delay -clock clk_div2_io -min -194.620 [get_ports {tp_data[*] tp_start[*] tp_valid[*]}]
+set_output_delay -clock clk_div2_io -max 534.895 [get_ports {tp_data[*] tp_start[*] tp_valid[*]}]
+set_output_delay -clock clk_div2_io -min -196.214 [get_ports {tp_data[*] tp_start[*] tp_valid[*]}]
 
 # Configuration, south edge
-# clk_div4 reaches u_cfg/payload[1][5]$_DFFE_PP_/CLK,
-# the register nearest its mean arrival of 182.491 ps, at 167.937 ps early and 197.783 ps late.
+# clk_div4 reaches u_cfg/payload[0][6]$_DFFE_PP_/CLK,
+# the register nearest its mean arrival of 188.111 ps, at 171.064 ps early and 205.162 ps late.
 # clk_div4 is made inside the block, so its budgets refer to clk_div4_io,
 # a virtual clock with its waveform and uncertainty, whose edges are those
 # of the master clock at the block's pin.
 create_clock -name clk_div4_io -period 2572 -waveform {0 321.5}
 set_clock_uncertainty -setup 75 [get_clocks clk_div4_io]
 set_clock_uncertainty -hold 8 [get_clocks clk_div4_io]
-set_input_delay -clock clk_div4_io -max 1227.783 [get_ports {cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
-set_input_delay -clock clk_div4_io -min 167.937 [get_ports {cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
-set_output_delay -clock clk_div4_io -max 992.063 [get_ports {cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
-set_output_delay -clock clk_div4_io -min -197.783 [get_ports {cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
+set_input_delay -clock clk_div4_io -max 1235.162 [get_ports {cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
+set_input_delay -clock clk_div4_io -min 171.064 [get_ports {cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
+set_output_delay -clock clk_div4_io -max 988.936 [get_ports {cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
+set_output_delay -clock clk_div4_io -min -205.162 [get_ports {cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
 
 # Scan outputs, south edge
 # In this mode each scan output carries the last flop of its chain, which the
 # chip does not use. It is still timed, against the mean clk_fast arrival with
 # most of the cycle for the path to the pin.
-set_output_delay -clock clk_fast -max -69.546 [get_ports {scan_out[*]}]
-set_output_delay -clock clk_fast -min -203.147 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_fast -max -71.442 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_fast -min -203.806 [get_ports {scan_out[*]}]
 
 # Resets
 # Each reset is asserted asynchronously into the clear pins of its

@@ -61,52 +61,52 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # Port budgets, against the mean arrival of each port's clock
 
 # Ingress and div_sync, west edge
-# clk_fast reaches u_tap/g_bank[6].u_bank/vflag_q[81]$_DFFE_PP_/CLK,
-# the register nearest its mean arrival of 307.362 ps, at 278.237 ps early and 336.485 ps late.
+# clk_fast reaches g_lane[4].u_lane/row_word[61]$_DFF_P_/CLK,
+# the register nearest its mean arrival of 310.289 ps, at 281.673 ps early and 338.903 ps late.
 # Input budgets count from the late arrival for -max and from the early
 # one for -min, output budgets the other way round, so each delay below
 # is the budget plus or minus that arrival.
-set_input_delay -clock clk_fast -max 626.485 [get_ports {ig_data[*] ig_start[*] ig_valid[*]}]
-set_input_delay -clock clk_fast -min 278.237 [get_ports {ig_data[*] ig_start[*] ig_valid[*]}]
-set_input_delay -clock clk_fast -max 656.485 [get_ports div_sync]
-set_input_delay -clock clk_fast -min 278.237 [get_ports div_sync]
+set_input_delay -clock clk_fast -max 628.903 [get_ports {ig_data[*] ig_start[*] ig_valid[*]}]
+set_input_delay -clock clk_fast -min 281.673 [get_ports {ig_data[*] ig_start[*] ig_valid[*]}]
+set_input_delay -clock clk_fast -max 658.903 [get_ports div_sync]
+set_input_delay -clock clk_fast -min 281.673 [get_ports div_sync]
 
 # Egress, east edge
-set_output_delay -clock clk_fast -max -18.237 [get_ports {eg_data[*] eg_start[*] eg_valid[*]}]
-set_output_delay -clock clk_fast -min -336.485 [get_ports {eg_data[*] eg_start[*] eg_valid[*]}]
+set_output_delay -clock clk_fast -max -21.673 [get_ports {eg_data[*] eg_start[*] eg_valid[*]}]
+set_output_delay -clock clk_fast -min -338.903 [get_ports {eg_data[*] eg_start[*] eg_valid[*]}]
 
 # Test port, north edge
-# clk_div2 reaches g_lane[3].u_lane/u_checker/g_slot[1].predict_difference[45]$_DFF_P_/CLK,
-# the register nearest its mean arrival of 298.952 ps, at 269.538 ps early and 328.365 ps late.
+# clk_div2 reaches g_lane[3].u_lane/u_checker/g_slot[1].tally_line_tail[2]$_DFF_P_/CLK,
+# the register nearest its mean arrival of 306.835 ps, at 278.307 ps early and 335.362 ps late.
 # clk_div2 is made inside the block, so its budgets refer to clk_div2_io,
 # a virtual clock with its waveform and uncertainty, whose edges are those
 # of the master clock at the block's pin.
 create_clock -name clk_div2_io -period 1286 -waveform {0 321.5}
 set_clock_uncertainty -setup 40 [get_clocks clk_div2_io]
 set_clock_uncertainty -hold 8 [get_clocks clk_div2_io]
-set_output_delay -clock clk_div2_io -max 430.462 [get_ports {tp_data[*] tp_start[*] tp_valid[*]}]
-set_output_delay -clock clk_div2_io -min -328.365 [get_ports {tp_data[*] tp_start[*] tp_valid[*]}]
+set_output_delay -clock clk_div2_io -max 421.693 [get_ports {tp_data[*] tp_start[*] tp_valid[*]}]
+set_output_delay -clock clk_div2_io -min -335.362 [get_ports {tp_data[*] tp_start[*] tp_valid[*]}]
 
 # Configuration, south edge
-# clk_div4 reaches u_cfg/value_sample[20]$_DFF_P_/CLK,
-# the register nearest its mean arrival of 308.969 ps, at 281.603 ps early and 336.256 ps late.
+# clk_div4 reaches u_cfg/payload[0][20]$_DFFE_PP_/CLK,
+# the register nearest its mean arrival of 316.417 ps, at 284.864 ps early and 347.965 ps late.
 # clk_div4 is made inside the block, so its budgets refer to clk_div4_io,
 # a virtual clock with its waveform and uncertainty, whose edges are those
 # of the master clock at the block's pin.
 create_clock -name clk_div4_io -period 2572 -waveform {0 321.5}
 set_clock_uncertainty -setup 75 [get_clocks clk_div4_io]
 set_clock_uncertainty -hold 8 [get_clocks clk_div4_io]
-set_input_delay -clock clk_div4_io -max 1366.256 [get_ports {cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
-set_input_delay -clock clk_div4_io -min 281.603 [get_ports {cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
-set_output_delay -clock clk_div4_io -max 878.397 [get_ports {cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
-set_output_delay -clock clk_div4_io -min -336.256 [get_ports {cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
+set_input_delay -clock clk_div4_io -max 1377.965 [get_ports {cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
+set_input_delay -clock clk_div4_io -min 284.864 [get_ports {cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
+set_output_delay -clock clk_div4_io -max 875.136 [get_ports {cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
+set_output_delay -clock clk_div4_io -min -347.965 [get_ports {cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
 
 # Scan outputs, south edge
 # In this mode each scan output carries the last flop of its chain, which the
 # chip does not use. It is still timed, against the mean clk_fast arrival with
 # most of the cycle for the path to the pin.
-set_output_delay -clock clk_fast -max -178.237 [get_ports {scan_out[*]}]
-set_output_delay -clock clk_fast -min -336.485 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_fast -max -181.673 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_fast -min -338.903 [get_ports {scan_out[*]}]
 
 # Resets
 # Each reset is asserted asynchronously into the clear pins of its

@@ -61,52 +61,52 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # Port budgets, against the mean arrival of each port's clock
 
 # Ingress and div_sync, west edge
-# clk_fast reaches u_egress/s4_data_q[321]$_DFF_P_/CLK,
-# the register nearest its mean arrival of 229.557 ps, at 208.969 ps early and 250.143 ps late.
+# clk_fast reaches g_lane[5].u_lane/even_state[32]$_DFF_P_/CLK,
+# the register nearest its mean arrival of 231.371 ps, at 211.496 ps early and 251.247 ps late.
 # Input budgets count from the late arrival for -max and from the early
 # one for -min, output budgets the other way round, so each delay below
 # is the budget plus or minus that arrival.
-set_input_delay -clock clk_fast -max 540.143 [get_ports {ig_data[*] ig_start[*] ig_valid[*]}]
-set_input_delay -clock clk_fast -min 208.969 [get_ports {ig_data[*] ig_start[*] ig_valid[*]}]
-set_input_delay -clock clk_fast -max 570.143 [get_ports div_sync]
-set_input_delay -clock clk_fast -min 208.969 [get_ports div_sync]
+set_input_delay -clock clk_fast -max 541.247 [get_ports {ig_data[*] ig_start[*] ig_valid[*]}]
+set_input_delay -clock clk_fast -min 211.496 [get_ports {ig_data[*] ig_start[*] ig_valid[*]}]
+set_input_delay -clock clk_fast -max 571.247 [get_ports div_sync]
+set_input_delay -clock clk_fast -min 211.496 [get_ports div_sync]
 
 # Egress, east edge
-set_output_delay -clock clk_fast -max 51.031 [get_ports {eg_data[*] eg_start[*] eg_valid[*]}]
-set_output_delay -clock clk_fast -min -250.143 [get_ports {eg_data[*] eg_start[*] eg_valid[*]}]
+set_output_delay -clock clk_fast -max 48.504 [get_ports {eg_data[*] eg_start[*] eg_valid[*]}]
+set_output_delay -clock clk_fast -min -251.247 [get_ports {eg_data[*] eg_start[*] eg_valid[*]}]
 
 # Test port, north edge
-# clk_div2 reaches g_lane[4].u_lane/u_checker/g_slot[1].predict_difference[30]$_DFF_P_/CLK,
-# the register nearest its mean arrival of 221.418 ps, at 200.704 ps early and 242.149 ps late.
+# clk_div2 reaches g_lane[5].u_lane/u_checker/g_slot[0].tally_expected_tail[6]$_DFF_P_/CLK,
+# the register nearest its mean arrival of 225.710 ps, at 205.489 ps early and 245.933 ps late.
 # clk_div2 is made inside the block, so its budgets refer to clk_div2_io,
 # a virtual clock with its waveform and uncertainty, whose edges are those
 # of the master clock at the block's pin.
 create_clock -name clk_div2_io -period 1286 -waveform {0 321.5}
 set_clock_uncertainty -setup 40 [get_clocks clk_div2_io]
 set_clock_uncertainty -hold 8 [get_clocks clk_div2_io]
-set_output_delay -clock clk_div2_io -max 499.296 [get_ports {tp_data[*] tp_start[*] tp_valid[*]}]
-set_output_delay -clock clk_div2_io -min -242.149 [get_ports {tp_data[*] tp_start[*] tp_valid[*]}]
+set_output_delay -clock clk_div2_io -max 494.511 [get_ports {tp_data[*] tp_start[*] tp_valid[*]}]
+set_output_delay -clock clk_div2_io -min -245.933 [get_ports {tp_data[*] tp_start[*] tp_valid[*]}]
 
 # Configuration, south edge
-# clk_div4 reaches u_cfg/checker_pattern[2]$_DFFE_PP_/CLK,
-# the register nearest its mean arrival of 227.533 ps, at 208.417 ps early and 247.162 ps late.
+# clk_div4 reaches u_cfg/payload[0][22]$_DFFE_PP_/CLK,
+# the register nearest its mean arrival of 233.374 ps, at 211.241 ps early and 255.511 ps late.
 # clk_div4 is made inside the block, so its budgets refer to clk_div4_io,
 # a virtual clock with its waveform and uncertainty, whose edges are those
 # of the master clock at the block's pin.
 create_clock -name clk_div4_io -period 2572 -waveform {0 321.5}
 set_clock_uncertainty -setup 75 [get_clocks clk_div4_io]
 set_clock_uncertainty -hold 8 [get_clocks clk_div4_io]
-set_input_delay -clock clk_div4_io -max 1277.162 [get_ports {cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
-set_input_delay -clock clk_div4_io -min 208.417 [get_ports {cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
-set_output_delay -clock clk_div4_io -max 951.583 [get_ports {cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
-set_output_delay -clock clk_div4_io -min -247.162 [get_ports {cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
+set_input_delay -clock clk_div4_io -max 1285.511 [get_ports {cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
+set_input_delay -clock clk_div4_io -min 211.241 [get_ports {cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
+set_output_delay -clock clk_div4_io -max 948.759 [get_ports {cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
+set_output_delay -clock clk_div4_io -min -255.511 [get_ports {cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
 
 # Scan outputs, south edge
 # In this mode each scan output carries the last flop of its chain, which the
 # chip does not use. It is still timed, against the mean clk_fast arrival with
 # most of the cycle for the path to the pin.
-set_output_delay -clock clk_fast -max -108.969 [get_ports {scan_out[*]}]
-set_output_delay -clock clk_fast -min -250.143 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_fast -max -111.496 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_fast -min -251.247 [get_ports {scan_out[*]}]
 
 # Resets
 # Each reset is asserted asynchronously into the clear pins of its

@@ -37,27 +37,27 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Port budgets, against the mean arrival of scan_clk
-# scan_clk reaches u_generator/state_q[6][22]$_DFF_P_/CLK,
-# the register nearest its mean arrival of 182.735 ps, at 166.306 ps early and 199.165 ps late.
+# scan_clk reaches u_generator/word_q[413]$_DFF_P_/CLK,
+# the register nearest its mean arrival of 184.331 ps, at 168.072 ps early and 200.594 ps late.
 # Input budgets count from the late arrival for -max and from the early
 # one for -min, output budgets the other way round, so each delay below
 # is the budget plus or minus that arrival.
 
 # Scan chains and their enable
-set_input_delay -clock scan_clk -max 2199.165 [get_ports {scan_in[*] scan_en}]
-set_input_delay -clock scan_clk -min 166.306 [get_ports {scan_in[*] scan_en}]
-set_output_delay -clock scan_clk -max 1833.694 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -min -199.165 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -max 2200.594 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock scan_clk -min 168.072 [get_ports {scan_in[*] scan_en}]
+set_output_delay -clock scan_clk -max 1831.928 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min -200.594 [get_ports {scan_out[*]}]
 
 # Functional ports, which the tester holds still during shift
 set functional_inputs [get_ports {div_sync ig_data[*] ig_start[*] ig_valid[*] \
     cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
 set functional_outputs [get_ports {eg_data[*] eg_start[*] eg_valid[*] \
     tp_data[*] tp_start[*] tp_valid[*] cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
-set_input_delay -clock scan_clk -max 2199.165 $functional_inputs
-set_input_delay -clock scan_clk -min 166.306 $functional_inputs
-set_output_delay -clock scan_clk -max 1833.694 $functional_outputs
-set_output_delay -clock scan_clk -min -199.165 $functional_outputs
+set_input_delay -clock scan_clk -max 2200.594 $functional_inputs
+set_input_delay -clock scan_clk -min 168.072 $functional_inputs
+set_output_delay -clock scan_clk -max 1831.928 $functional_outputs
+set_output_delay -clock scan_clk -min -200.594 $functional_outputs
 
 # Resets
 # Each reset is asserted asynchronously into the clear pins of its

@@ -37,27 +37,27 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Port budgets, against the mean arrival of scan_clk
-# scan_clk reaches u_egress/s2_data_q[404]$_DFF_P_/CLK,
-# the register nearest its mean arrival of 303.264 ps, at 274.403 ps early and 332.127 ps late.
+# scan_clk reaches u_egress/s4_data_q[172]$_DFF_P_/CLK,
+# the register nearest its mean arrival of 307.618 ps, at 277.496 ps early and 337.741 ps late.
 # Input budgets count from the late arrival for -max and from the early
 # one for -min, output budgets the other way round, so each delay below
 # is the budget plus or minus that arrival.
 
 # Scan chains and their enable
-set_input_delay -clock scan_clk -max 2332.127 [get_ports {scan_in[*] scan_en}]
-set_input_delay -clock scan_clk -min 274.403 [get_ports {scan_in[*] scan_en}]
-set_output_delay -clock scan_clk -max 1725.597 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -min -332.127 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -max 2337.741 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock scan_clk -min 277.496 [get_ports {scan_in[*] scan_en}]
+set_output_delay -clock scan_clk -max 1722.504 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min -337.741 [get_ports {scan_out[*]}]
 
 # Functional ports, which the tester holds still during shift
 set functional_inputs [get_ports {div_sync ig_data[*] ig_start[*] ig_valid[*] \
     cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
 set functional_outputs [get_ports {eg_data[*] eg_start[*] eg_valid[*] \
     tp_data[*] tp_start[*] tp_valid[*] cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
-set_input_delay -clock scan_clk -max 2332.127 $functional_inputs
-set_input_delay -clock scan_clk -min 274.403 $functional_inputs
-set_output_delay -clock scan_clk -max 1725.597 $functional_outputs
-set_output_delay -clock scan_clk -min -332.127 $functional_outputs
+set_input_delay -clock scan_clk -max 2337.741 $functional_inputs
+set_input_delay -clock scan_clk -min 277.496 $functional_inputs
+set_output_delay -clock scan_clk -max 1722.504 $functional_outputs
+set_output_delay -clock scan_clk -min -337.741 $functional_outputs
 
 # Resets
 # Each reset is asserted asynchronously into the clear pins of its

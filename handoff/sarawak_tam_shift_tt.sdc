@@ -37,27 +37,27 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Port budgets, against the mean arrival of scan_clk
-# scan_clk reaches g_lane[0].u_lane/u_checker/g_slot[0].predict_difference[43]$_DFF_P_/CLK,
-# the register nearest its mean arrival of 225.780 ps, at 203.501 ps early and 248.061 ps late.
+# scan_clk reaches g_lane[1].u_lane/u_checker/g_slot[1].predict_difference[26]$_DFF_P_/CLK,
+# the register nearest its mean arrival of 228.333 ps, at 206.954 ps early and 249.711 ps late.
 # Input budgets count from the late arrival for -max and from the early
 # one for -min, output budgets the other way round, so each delay below
 # is the budget plus or minus that arrival.
 
 # Scan chains and their enable
-set_input_delay -clock scan_clk -max 2248.061 [get_ports {scan_in[*] scan_en}]
-set_input_delay -clock scan_clk -min 203.501 [get_ports {scan_in[*] scan_en}]
-set_output_delay -clock scan_clk -max 1796.499 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -min -248.061 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -max 2249.711 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock scan_clk -min 206.954 [get_ports {scan_in[*] scan_en}]
+set_output_delay -clock scan_clk -max 1793.046 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min -249.711 [get_ports {scan_out[*]}]
 
 # Functional ports, which the tester holds still during shift
 set functional_inputs [get_ports {div_sync ig_data[*] ig_start[*] ig_valid[*] \
     cfg_rx_data[*] cfg_rx_valid cfg_tx_ready}]
 set functional_outputs [get_ports {eg_data[*] eg_start[*] eg_valid[*] \
     tp_data[*] tp_start[*] tp_valid[*] cfg_rx_ready cfg_tx_data[*] cfg_tx_valid}]
-set_input_delay -clock scan_clk -max 2248.061 $functional_inputs
-set_input_delay -clock scan_clk -min 203.501 $functional_inputs
-set_output_delay -clock scan_clk -max 1796.499 $functional_outputs
-set_output_delay -clock scan_clk -min -248.061 $functional_outputs
+set_input_delay -clock scan_clk -max 2249.711 $functional_inputs
+set_input_delay -clock scan_clk -min 206.954 $functional_inputs
+set_output_delay -clock scan_clk -max 1793.046 $functional_outputs
+set_output_delay -clock scan_clk -min -249.711 $functional_outputs
 
 # Resets
 # Each reset is asserted asynchronously into the clear pins of its
