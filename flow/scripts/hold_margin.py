@@ -41,7 +41,7 @@ def read_signoff(folder):
             table = {}
             with open(path) as handle:
                 for line in handle:
-                    if not line.startswith("slack\tmin\thold\t"):
+                    if not line.startswith(("slack\tmin\thold\t", "slack\tmin\toutput hold\t")):
                         continue
                     fields = line.rstrip("\n").split("\t")
                     if len(fields) < 6:
