@@ -269,3 +269,29 @@ the standard-cell area.
      - 0
      - 10,953
      - ``014-clock-gating.rst``
+   * - R trials
+     - d1698ef
+     - 18 trials of the clock branches and the hold repairs on run Q's
+       placement, each judged after the tree's repair and at global route
+       by the hold cells by endpoint class, setup and the clock report;
+       three taken through the ECO (1,140, 1,139 and 991 hold cells)
+     - +35.0 (global route, trial 18)
+     - 0
+     - +5.1 (flow, trial 18)
+     - 44 over adjusted capacity (trial 18)
+     - 0
+     -
+     - ``015-hold-cells.rst``
+   * - R
+     - d1698ef
+     - branch drivers that move up a stage beside the trunk's driver, gate
+       drivers, trunk and divider sizing, undriven modes to 1 ps; whole
+       ``make signoff`` from a clean clone and the release run (release
+       1.5, 991 hold cells)
+     - +41.5
+     - 0
+     - +3.9
+     - 44 over adjusted capacity
+     - 0
+     - 10,916
+     - ``015-hold-cells.rst``
