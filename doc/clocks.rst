@@ -35,7 +35,14 @@ built below its gate. In run O the builder put the gate of the large clk_div2
 tree (4,363 flops) two buffers below the root mux and the gate of the small
 clk_div4 tree (178 flops) one buffer deeper. With about three and two buffers
 below the gates, both divided trees land within a few picoseconds of
-clk_fast's mean, as the table below shows. Seen from the pin at SS, the
+clk_fast's mean, as the table below shows. The branch drivers described below
+load clk_fast's trunks, which the divided clocks do not pass, and make
+clk_fast's registers a few picoseconds later (4 to 7 ps at SS in the trials
+of run record 015), so
+``cts.tcl`` then sizes the first buffer behind each gate (BUFx8 to BUFx24,
+RVT or LVT) to move each divided clock by as much. Without that, the 577
+paths from the clk_div2 checkers into clk_fast's write-back registers each
+needed a hold cell for the difference. Seen from the pin at SS, the
 clk_div2 gate output switches about 160 ps after the pin and the clk_div4 gate
 output about 230 ps after it.
 
@@ -43,7 +50,14 @@ The 96 register-group gates are cells of the netlist, placed like any other
 cell, and the builder treats them as it treats the divider gates: each gate
 is a sink of the clk_fast tree, and the flops behind it get a tree of their
 own below it. A register behind a gate is thus one gate deeper than its
-neighbours, and the clock table counts it with the rest of its domain.
+neighbours, and the clock table counts it with the rest of its domain. The
+builder does not always make up for that depth: in run Q the 64 read-data
+registers of slot memory 0 landed 30 ps after the mean at SS and were the
+latest of the domain. After the macro branches are built, ``cts.tcl`` gives
+every register gate whose registers land more than 5 ps after the mean a
+driver of its own on the trunk above its leaf (RVT or LVT, BUFx2 to BUFx6f),
+the one that lands them nearest the mean, and leaves a gate on its leaf
+where none does better.
 
 The 24 register files have 48 clock pins, and their inputs need 50 ps of hold
 at every corner. 17 of the pins sit behind a port gate, which the wrapper puts
@@ -65,14 +79,25 @@ after the latest flop at SS (114 ps of clk_fast skew). The gates and the
 buffers are dont_touch, so that later repair leaves the branches as they are.
 
 The branch skips a leaf stage, so the macro is clocked ahead of the flops
-that launch into it. Each driver's cell (BUFx2 to BUFx6f) is chosen at that
-point so that the branch's earliest pin lands as early as possible but no
-more than 40 ps before the latest flop at SS, which keeps the domain's skew,
-macros included, under 60 ps. A gated pin lands later than an ungated pin by
-about the delay of its gate. The table shows the macro pins apart: on release
-1.5's layout they arrive 11.3 ps before the registers' mean at SS and 8.8 ps
-before it at FF (in run O, without port gates, 19 and 12 ps). Run record 007
-gives the hold cells that this saved.
+that launch into it. Each driver's cell (RVT or LVT, BUFx2 to BUFx6f) is
+chosen at that point so that the branch's earliest pin lands as early as
+possible but no more than 40 ps before the latest flop at SS, which keeps
+the domain's skew, macros included, under 60 ps. A gated pin lands later
+than an ungated pin by about the delay of its gate. Where even the fastest
+driver lands the branch more than 5 ps after that bound, the driver moves up
+the tree one buffer stage, twice at most, as long as some cell still keeps to
+the bound there. A driver that moves up stands beside the driver of the
+trunk it joins, so that its input loads that trunk at its source, and no
+driver joins the two stages below the root mux, which feed every register.
+In a trial with the drivers beside the trunk's far loads, 35 of them on one
+trunk put its 1,401 registers 14.5 ps after the mean. The driver of an upper
+trunk that carries branch drivers is then sized again (BUFx12f to BUFx24) so
+that its registers stand against the mean as the builder put them. The table
+shows the macro pins apart: on release 1.5's layout they arrive 19.5 ps
+before the registers' mean at SS and 16.9 ps before it at FF (run Q: 11.3
+and 8.8 ps, run O, without port gates: 19 and 12 ps). Run record 015 gives
+each write clock's lead on its launching registers at FF (``make
+macro-leads``), and run record 007 the hold cells that the branches saved.
 
 The 512 ingress capture registers, which the ``ig_*`` ports reach through
 buffers alone, get branches of the same kind. Their ports' minimum input
@@ -84,10 +109,13 @@ of about 40 along the west edge and gives each group a driver on the trunk
 above the leaf that clocked most of it and a BUFx12f at the group's centre.
 The driver (RVT or LVT, BUFx2 to BUFx6f) is chosen so that the group's
 earliest register lands as close to 27 ps ahead of the registers' mean at SS
-as it can, never earlier. Sign-off holds every register on a port path within
-5% of the period (32.15 ps) of the mean, so 27 ps leaves room for what
-routing adds. At FF the lead is about half as large, and one delay cell an
-input remains.
+as it can, never earlier, and moves up the tree as a macro's does where even
+the fastest lands the group late. In run Q, where they could not move up,
+groups 7 to 12 led by 3.4 to 17.9 ps, and their inputs took two or three
+delay cells each. Sign-off holds every register on a port path within 5% of
+the period (32.15 ps) of the mean, so 27 ps leaves room for what routing
+adds. At FF the lead is about half as large, and one delay cell an input
+remains.
 
 Scan chains are stitched after the first placement, before there is a tree,
 so a chain passed from leaf to leaf about one hop in five. The derates then
@@ -118,15 +146,16 @@ writes the same table into this folder.
 
 .. include:: clock_table.rst
 
-On release 1.5's layout the worst crossing is 33.0 ps at SS (33.4 ps at FF),
+On release 1.5's layout the worst crossing is 22.1 ps at FF (18.6 ps at SS),
 from the clk_div2 register
 ``g_lane[0].u_lane/u_checker/g_slot[1].result_row[10]`` into the clk_fast
-register ``g_lane[0].u_lane/write_data[10]``. scan_clk has no insertion cap,
-and its skew over all its sinks is 54.8 ps at SS, the same as that of
-clk_fast. In run O, before the gates, the worst crossing was 24.2 ps,
-from the clk_div2 lockup latch at the end of scan chain 15 into the clk_div4
-reset synchronizer, and both skews were 42.6 ps, set by the early ingress and
-macro branches (run K, before the ingress branches: 28 ps).
+register ``g_lane[0].u_lane/write_data[10]`` (run Q: 33.4 ps at FF, on the
+same pair). scan_clk has no insertion cap, and its skew over all its sinks is
+57.4 ps at SS, the same as that of clk_fast. In run O, before the gates, the
+worst crossing was 24.2 ps, from the clk_div2 lockup latch at the end of
+scan chain 15 into the clk_div4 reset synchronizer, and both skews were 42.6
+ps, set by the early ingress and macro branches (run K, before the ingress
+branches: 28 ps).
 
 Dividers
 --------

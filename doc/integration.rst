@@ -3,16 +3,18 @@ Integration notes
 
 These notes are for the chip team that places three Sarawak-TAM instances, one
 per switching section. Ports and packets are in the interface specification,
-behaviour in the Sarawak-TAM specification. Figures come from run Q of the run
+behaviour in the Sarawak-TAM specification. Figures come from run R of the run
 table, the clean-clone sign-off of release 1.5's final layout, unless a line
 names another run. Releases 1.3 and 1.4 share one layout, whose figures are in
 run records 012 and 013.
 
-Release 1.5 passed both sign-off runs but is not signed off, because its
-layout carries 1,731 hold cells where its target was about 978 (run record
-014). The signed-off release is 1.4, and a top that takes the block for
-tape-out should take the views and these notes at tag ``release-1.4``. The
-outline and the pins are the same in both.
+Release 1.5 is the signed-off release, and the main branch holds it with its
+hand-off views in ``handoff/``. A clone of the repository carries no tags, so
+every release is named here by its commit: release 1.5 is commit
+``e182816``, and the earlier ones are 1.4 (``d42fced``), 1.3 (``dc6578a``),
+1.2 (``b1f3021``), 1.1 (``2bde84c``) and 1.0 (``f7a3dda``). A top that
+checks out one of those commits gets that release's views and notes. The
+outline and the pins are the same in releases 1.0 to 1.5.
 
 Outline and pins
 ----------------
@@ -159,8 +161,9 @@ the enable that the port or group already has. A gate passes the clock pulse
 of a cycle only when its enable is high in that cycle, and in mode shift
 ``test_mode`` holds every gate open. The gating analysis put the saving at the
 bench workload at about 49 mW for the ports and 7 mW for the register groups.
-Sign-off gives release 1.5 240.72 mW at the bench workload (TT), 56.31 mW
-less than release 1.4, with 188.39 mW in the register files.
+Sign-off gives release 1.5 240.94 mW at the bench workload (TT), 56.09 mW
+less than release 1.4, with 188.38 mW in the register files (run Q, the
+gates' first layout: 240.72 mW).
 
 The saving depends on the traffic. The bench workload includes the resets,
 the sweep and the configuration, in which no lane reads. In steady traffic
@@ -174,7 +177,7 @@ and 16 um pads, in rows that alternate VDD and VSS bumps 25 um apart, centred
 on the block (VDD at x = 13.4, 63.4 and 113.4 um, VSS 25 um east of each, rows
 at y = 19.9, 69.9, 119.9 and 169.9 um). Each pad feeds every M9 strap of its
 rail under it. Sign-off's static drop at the bench workload is 1.71% on VDD
-and 2.40% on VSS, against 2.36% and 2.50% without the gates (release 1.4). The
+and 2.39% on VSS, against 2.36% and 2.50% without the gates (release 1.4). The
 chip's grid and bumps must stay within the rest of the 3% per rail. The feed
 points are in ``signoff/power_sources.toml``.
 
@@ -196,7 +199,7 @@ Spare cells and metal-only changes
 ----------------------------------
 
 The base layers hold 2,245 spare cells in 110 logic groups and 31 timing
-groups (201.7 um2, 1.84% of the cell area), so that a change after the masks
+groups (201.7 um2, 1.85% of the cell area), so that a change after the masks
 can be made in metal. The layout notes give the kinds, their placement, the
 ties and the reasons. Each logic group holds two inverters, a BUFx2 and a
 BUFx6f, two NAND2 and two NOR2, an AOI21, an OAI21, an XOR2, an XNOR2, an AO22
@@ -267,6 +270,18 @@ Known weaknesses
   the verification page lists the mutants that survive, with the reasons.
 - Release 1.5's power figure is that of the bench workload, and the gates
   save less in steady traffic (see Power).
+- clk_fast's skew, macro pins counted, is 57.4 ps at SS against the 60 ps
+  limit, set by the macro branches, which are clocked up to 40 ps before the
+  latest register, and by the latest registers below one trunk. A change
+  that moves the tree needs the clock report again.
+- The flow's last hold repair works to 5 ps, and on release 1.5's layout
+  its extraction read hold up to 6.6 ps above sign-off's at the same
+  endpoints (layout notes, Hold repair). Sign-off's least hold is +3.9 ps at
+  FF, but a change that moves the layout could leave an endpoint short.
+- Without the port drivers the inputs are repaired to 1 ps in the flow, so
+  the least of them reads +1.9 ps (``ig_data[375]``, mode shift at FF) with
+  the hand-off parasitics, and any hold that the top loses ahead of the
+  port comes out of that.
 
 Hand-off views
 --------------
@@ -288,7 +303,7 @@ Every committed view opens with a comment that names the make target, the
 database and the flow variant it was made from. None holds a date, host,
 user or absolute path, so a rebuild of the same commit gives the same files.
 ``make handoff`` made every file in the table. The committed views and the
-sizes are from run Q, release 1.5's layout.
+sizes are from run R, release 1.5's layout.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -326,11 +341,11 @@ sizes are from run Q, release 1.5's layout.
      - the built views, by ``flow/scripts/handoff_manifest.py``, which fails
        on a missing or empty view
    * - ``sarawak_tam.gds``
-     - manifest only (99.2 MB)
+     - manifest only (98.0 MB)
      - merged layout
      - a copy of the GDS that sign-off reads
    * - ``sarawak_tam.v``
-     - manifest only (16.4 MB)
+     - manifest only (16.3 MB)
      - physical netlist, with every cell and the supply connections
      - the routed database
    * - ``sarawak_tam_sim.v``
@@ -338,7 +353,7 @@ sizes are from run Q, release 1.5's layout.
      - simulation netlist, without fillers, decaps and taps
      - the routed database
    * - ``sarawak_tam.spef``
-     - manifest only (87.3 MB)
+     - manifest only (85.9 MB)
      - parasitics of every net
      - extraction of the routed database with the kit's rules
 
@@ -458,33 +473,33 @@ which leaves room for the credit.
      - Setup
      - Hold
    * - func SS
-     - 20.8 / 13.0
-     - 28.0 / 28.0
+     - 35.6 / 35.6
+     - 25.5 / 25.5
    * - func TT
-     - 131.4 / 114.3
-     - 14.5 / 14.5
+     - 142.3 / 135.5
+     - 14.7 / 14.7
    * - func FF
-     - 176.1 / 168.0
-     - 5.2 / 5.2
+     - 192.3 / 184.3
+     - 5.1 / 5.1
    * - shift SS
-     - 616.2 / 616.2
-     - 9.5 / 9.5
+     - 610.7 / 610.7
+     - 24.1 / 24.1
    * - shift TT
-     - 624.8 / 624.8
-     - 9.9 / 9.9
+     - 621.9 / 621.9
+     - 14.2 / 14.2
    * - shift FF
-     - 629.9 / 629.9
-     - 5.2 / 5.2
+     - 625.0 / 625.0
+     - 5.1 / 5.1
 
 Each entry gives the slack with the sign-off constraints and then with the
 hand-off constraints. The tightest egress output with the hand-off constraints
-is ``eg_start[6]`` at +13.0 ps (func SS), which sign-off credits with 24.5 ps
-of shared clock path. In run O it was ``eg_start[2]`` at +16.8 ps, with
-23.3 ps of credit.
+is ``eg_start[2]`` at +48.0 ps (func SS), which sign-off credits with 39.4 ps
+of shared clock path. In run Q it was ``eg_start[6]`` at +13.0 ps, with
+24.5 ps of credit.
 
 These slacks come from the project's own extraction, so they differ from
-sign-off's figures. The worst inner path at func SS has +20.8 ps here
-and +28.3 ps in sign-off.
+sign-off's figures. The worst inner path at func SS has +35.6 ps here
+and +41.5 ps in sign-off.
 
 Parasitics
 ~~~~~~~~~~
@@ -549,9 +564,9 @@ Not built or not checked
 - The top needs no input driver of its own for hold. The sign-off
   constraints assume a ``BUFx2_ASAP7_75t_R`` in front of every input, and
   the flow repairs hold both with and without it (layout notes, Hold at the
-  inputs). ``make input-hold`` finds every input at +5.1 ps or more without
-  drivers and +7.7 ps or more with them, in both modes at SS, TT and FF, and
-  the least setup at SS is +23.9 ps (``ig_data[33]``), with the driver and
+  inputs). ``make input-hold`` finds every input at +1.9 ps or more without
+  drivers and +6.1 ps or more with them, in both modes at SS, TT and FF, and
+  the least setup at SS is +41.6 ps (``ig_start[5]``), with the driver and
   the hand-off parasitics. Release 1.2's top had to drive every input from
   such a buffer or a slower one, and releases 1.3 and 1.4 met hold without
   it by a metal-only patch.

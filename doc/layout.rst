@@ -28,6 +28,9 @@ Build
    * - ``make cts``
      - clock trees, then setup and hold repair at both corners, hold also in
        the modes without the port drivers
+   * - ``make global-route``
+     - global route alone on the tree stage's database, with its repair, to
+       judge a layout before its detailed route
    * - ``make route``
      - global route, detailed route and filler cells
    * - ``make final``
@@ -42,6 +45,9 @@ Build
    * - ``make hold-report``
      - hold cells of the final layout by the endpoints they serve and by the
        step that added them
+   * - ``make macro-leads``
+     - each register-file clock pin's arrival at FF against the registers
+       that launch into its inputs, with the worst hold slack there
    * - ``make hold-margin``
      - each hold repair's endpoint slack against sign-off's at the same
        endpoints (``SIGNOFF_TIMING`` names the sign-off run)
@@ -547,9 +553,15 @@ Hold repair
 
 Hold is repaired three times: after the clock tree on wires estimated from
 the placement, after global route on its routes, and in the ECO on the
-extracted wires. Only the first repair may use the kit's delay cells (HB1 to
-HB4). Each repair brings the endpoints under its margin up to the margin and
-leaves every other endpoint as it is.
+extracted wires. Each may use the kit's delay cells (HB1 to HB4) for hold,
+and the setup repair of each step runs first, with them barred, so that no
+setup repair adds or resizes one. Each repair brings the endpoints under its
+margin up to the margin and leaves every other endpoint as it is. After the
+tree the repair runs in mode func first and then in every mode, since one
+repair over every mode at once put in 1,466 cells where the two put in 1,243
+in a trial of run record 015. With buffers alone, the repair after global
+route put 186 cells on 146 endpoints in another trial, and 153 with the
+delay cells.
 
 The margin follows from how far each step's timing reads hold above
 sign-off's. ``make hold-margin`` reads every endpoint whose hold slack the
@@ -593,11 +605,20 @@ the same 5 ps, and the ECO repairs the few endpoints that they leave short
 (99% within 2.6 ps), and sign-off's least hold was +3.2 ps at FF. The
 margin is thus at the edge of what the two layouts support: an endpoint that
 the ECO left at exactly 5 ps with run M's worst lead would read -0.5 ps at
-sign-off, and a new layout needs ``make hold-margin`` again. Release 1.5's
-layout, whose least hold at sign-off is +2.3 ps at FF, has not been measured
-this way yet. A margin of 9 ps after the tree and 11 ps after global route,
-each step's own worst figure, gave 581 more hold cells in a trial on the same
-netlist for the same final slack.
+sign-off, and a new layout needs ``make hold-margin`` again. On release
+1.5's layout (run R) the ECO read hold at most 6.6 ps above sign-off at FF,
+in both modes (99% within 4.1 ps), after the tree up to 12.6 ps in mode func
+and 21.6 ps in mode shift, and after global route up to 14.4 and 21.8 ps.
+Sign-off's least hold is +3.9 ps at FF. The 5 ps margin is thus 1.6 ps short
+of the ECO's worst lead on this layout: an endpoint that the ECO left at
+exactly 5 ps with that lead would read -1.6 ps at sign-off. None did, and the
+integration notes list the margin as a weakness. The script read only
+sign-off's register hold lines at first and stopped at ``tp_data[72]``, an
+output whose hold sign-off lists apart, and now reads both kinds.
+
+A margin of 9 ps after the tree and 11 ps after global route, each step's
+own worst figure, gave 581 more hold cells in a trial on the same netlist
+for the same final slack.
 
 The ingress registers hang on clock branches of their own that land them up
 to 27 ps ahead of the mean at SS, and the scan chains are ordered again by
@@ -617,15 +638,27 @@ without the drivers, by up to 13.1 ps.
 
 Releases 1.3 and 1.4 met hold at every input without the drivers by a
 metal-only patch of release 1.2's layout, which connected 115 spare cells
-into the chains of 94 inputs (run record 012, tags ``release-1.3`` and
-``release-1.4``, whose layout notes give the plan and its trials). From
+into the chains of 94 inputs (run record 012, and the layout notes at the
+two releases' commits ``dc6578a`` and ``d42fced``, which give the plan and
+its trials). From
 release 1.5 the flow's own hold repair does it. ``flow/scripts/modes.tcl``
 loads modes func and shift a second time, as ``func_undriven`` and
 ``shift_undriven``, from copies of the constraints without their
 ``set_driving_cell`` lines. The second hold repair after the clock tree and
-the ECO's repair work in all four modes at both corners, so the ECO brings
-every input up to the 5 ps margin with and without the drivers. Setup only
-gets easier without the drivers, so those modes add nothing there.
+the ECO's repair work in all four modes at both corners. Setup only gets
+easier without the drivers, so those modes add nothing there.
+
+The modes without drivers are a bound for the top, which the project's own
+check below judges on the flow's extraction, and the ECO reads that
+extraction exactly. They are therefore repaired to 1 ps
+(``UNDRIVEN_HOLD_MARGIN``) where the modes with drivers keep the 5 ps that
+sign-off's extraction needs. The repair takes one margin for every mode, so
+the flow's copies of the constraints without drivers carry a hold
+uncertainty 4 ps below the specification's 8 ps, and the check reads the
+full 8 ps. Without a driver an ``ig_data`` input reads 1.9 to 8.5 ps less
+hold at FF than with one. At the 5 ps margin, run Q's second repair after the
+tree put 258 cells on 252 endpoints, and at 1 ps it put 12 to 25 in the
+trials of run record 015.
 
 ``make input-hold`` checks the result as the integration notes read it: the
 hand-off parasitics, the sign-off constraints once as they are and once
@@ -633,8 +666,8 @@ without their ``set_driving_cell`` line, each mode at SS, TT and FF. It lists
 each input's setup and hold slack and the register that captures its worst
 hold path, and fails on any miss, and on a table that is missing or holds an
 unreadable slack (seen with one slack replaced by a letter). On release 1.5's
-layout the least hold slack is +5.1 ps without the drivers and +7.7 ps with
-them, and the least setup slack at SS is +23.9 ps.
+layout (run R) the least hold slack is +1.9 ps without the drivers and
++6.1 ps with them, and the least setup slack at SS is +41.6 ps.
 
 Floorplan check
 ---------------

@@ -203,9 +203,9 @@ Mutants on the clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock gates of release 1.5 changed the netlist that the mutants are drawn
-from, so the draw is new. Sign-off's mutant check in run Q catches 29 of 30
-mutants over all modules and 18 of 20 in control logic, and proves mutant 0 (a bit of the configuration unit's opcode compare)
-equivalent. Three mutants of the draw change a gate's enable:
+from, so the draw is new. Sign-off's mutant check in runs Q and R catches 29
+of 30 mutants over all modules and 18 of 20 in control logic, and proves
+mutant 0 (a bit of the configuration unit's opcode compare) equivalent. Three mutants of the draw change a gate's enable:
 
 .. list-table::
    :header-rows: 1
