@@ -12,7 +12,7 @@ layout that came of them, run R.
 Run R is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
 commit ``d5e5191``, in a checkout where the lock check applies, and the
 release run on the same build at commit ``e182816``, which adds the
-recorded figures. They printed, in 30 minutes 46 seconds and 16 minutes 59
+recorded figures and the clock table of the layout. They printed, in 30 minutes 46 seconds and 16 minutes 59
 seconds:
 
 .. code-block:: text
