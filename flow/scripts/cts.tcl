@@ -186,9 +186,9 @@ detailed_placement
 # corner, which leaves the rest of the 60 ps to routing. Its driver takes the
 # fastest cell that keeps to that bound. Where even the slowest cell lands
 # the macro too early, its buffer hangs on the leaf's own feed instead.
-proc slow_arrival {pin} {
+proc slow_arrival {pin {clock clk_fast}} {
     with_output_to_variable text [list report_arrival -scene slow $pin]
-    if {![regexp {\(clk_fast \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
         return ""
     }
     return [expr {($early + $late) / 2.0}]
@@ -326,9 +326,9 @@ set arrivals [slow_register_arrivals]
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set tree_mean $mean
 
-# Registers below a trunk net through the tree's buffers, leaving out the
-# branches
-proc trunk_registers {net} {
+# Register clock pins below a clock net through the tree's buffers, leaving
+# out the branches
+proc registers_below {net} {
     set pins {}
     set nets [list $net]
     while {[llength $nets]} {
@@ -363,7 +363,7 @@ foreach inst [$block getInsts] {
     if {[stages_from_root $net] > $::env(CLOCK_BRANCH_TOP_STAGES) + 1 || [clock_domain $net] ne "clk_fast"} {
         continue
     }
-    set pins [trunk_registers $net]
+    set pins [registers_below $net]
     if {[llength $pins]} {
         dict set trunk_offsets [$net getName] [list $pins [expr {[mean_arrival $pins] - $tree_mean}]]
     }
@@ -372,13 +372,8 @@ if {![dict size $trunk_offsets]} {
     error "cts: no upper trunk of clk_fast found"
 }
 proc clock_mean {clock} {
-    set arrivals {}
-    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        with_output_to_variable text [list report_arrival -scene slow $pin]
-        if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
-            lappend arrivals [expr {($early + $late) / 2.0}]
-        }
-    }
+    set arrivals [lsearch -all -inline -not -exact \
+        [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {slow_arrival $pin $clock}] ""]
     if {![llength $arrivals]} {
         error "cts: no arrival of $clock"
     }
@@ -397,26 +392,6 @@ set divided_means [dict create clk_div2 [clock_mean clk_div2] clk_div4 [clock_me
 # them nearest the mean is taken, and the gate stays on its leaf unless that
 # is nearer. These drivers go no higher, since every driver on the upper
 # trunks delays the registers below them.
-proc gated_registers {gate} {
-    set pins {}
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[regexp {^(BUF|HB|INV|CKINV)} $master] && [[$iterm getMTerm] getName] eq "A"} {
-                    lappend next [[$inst findITerm Y] getNet]
-                } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                    lappend pins [get_pins [$inst getName]/CLK]
-                }
-            }
-        }
-        set nets $next
-    }
-    return $pins
-}
 proc nearest_driver {driver cells target arrival_of} {
     set chosen {}
     foreach cell $cells {
@@ -441,7 +416,7 @@ foreach gate [$block getInsts] {
     if {$leaf_net eq "NULL" || ![buffer_driven $leaf_net] || [clock_domain $leaf_net] ne "clk_fast"} {
         continue
     }
-    set pins [gated_registers $gate]
+    set pins [registers_below [[$gate findITerm GCLK] getNet]]
     if {![llength $pins]} {
         error "cts: no register behind $gate_name"
     }
