@@ -392,17 +392,20 @@ set divided_means [dict create clk_div2 [clock_mean clk_div2] clk_div4 [clock_me
 # them nearest the mean is taken, and the gate stays on its leaf unless that
 # is nearer. These drivers go no higher, since every driver on the upper
 # trunks delays the registers below them.
-proc nearest_driver {driver cells target arrival_of} {
+# The cell of cells that brings what measure reads nearest to target, left
+# on inst
+proc nearest_cell {inst cells target measure} {
     set chosen {}
     foreach cell $cells {
-        if {![replace_cell [$driver getName] $cell]} {
-            error "cts: [$driver getName] cannot take $cell"
+        if {![replace_cell [$inst getName] $cell]} {
+            error "cts: [$inst getName] cannot take $cell"
         }
-        set arrival [{*}$arrival_of]
-        if {![llength $chosen] || abs($arrival - $target) < abs([lindex $chosen 1] - $target)} {
-            set chosen [list $cell $arrival [[$driver findITerm A] getNet] [$driver getLocation]]
+        set value [{*}$measure]
+        if {![llength $chosen] || abs($value - $target) < abs([lindex $chosen 1] - $target)} {
+            set chosen [list $cell $value]
         }
     }
+    replace_cell [$inst getName] [lindex $chosen 0]
     return $chosen
 }
 set gate_branches 0
@@ -441,9 +444,7 @@ foreach gate [$block getInsts] {
     $driver setPlacementStatus PLACED
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect $driver_net
-    set arrival_of [list mean_arrival $pins]
-    set chosen [nearest_driver $driver $::env(MACRO_CLOCK_DRIVERS) $mean $arrival_of]
-    lassign $chosen cell arrival input location
+    lassign [nearest_cell $driver $::env(MACRO_CLOCK_DRIVERS) $mean [list mean_arrival $pins]] cell arrival
     if {abs($arrival - $mean) >= abs($before - $mean)} {
         [$gate findITerm CLK] disconnect
         [$gate findITerm CLK] connect $leaf_net
@@ -453,8 +454,6 @@ foreach gate [$block getInsts] {
             $before [expr {$before - $mean}]]
         continue
     }
-    move_input $driver $input $location
-    replace_cell [$driver getName] $cell
     set_dont_touch [get_cells [$driver getName]]
     puts [format "cts: %s registers at %.1f ps, %.1f ps after the mean, now at %.1f ps through %s" \
         $gate_name $before [expr {$before - $mean}] [mean_arrival $pins] $cell]
@@ -488,6 +487,10 @@ source [file dirname [info script]]/ingress_clock.tcl
 # write-back and tap-bank registers below it. Each such net's driver is
 # sized again among TRUNK_DRIVERS so that its registers come back to where
 # they stood against the mean before the branches.
+proc trunk_offset {pins} {
+    set arrivals [slow_register_arrivals]
+    return [expr {[mean_arrival $pins] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
 set loaded {}
 foreach inst [$block getInsts] {
     if {[regexp {^clkbuf_(macro|ingress|gate)_.*_driver$} [$inst getName]]} {
@@ -500,16 +503,8 @@ foreach inst [$block getInsts] {
 dict for {net_name count} $loaded {
     lassign [dict get $trunk_offsets $net_name] pins offset
     set trunk_driver [[[$block findNet $net_name] getFirstOutput] getInst]
-    set chosen {}
-    foreach cell [lsort -unique [concat [[$trunk_driver getMaster] getName] $::env(TRUNK_DRIVERS)]] {
-        replace_cell [$trunk_driver getName] $cell
-        set arrivals [slow_register_arrivals]
-        set now [expr {[mean_arrival $pins] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        if {![llength $chosen] || abs($now - $offset) < abs([lindex $chosen 1] - $offset)} {
-            set chosen [list $cell $now]
-        }
-    }
-    replace_cell [$trunk_driver getName] [lindex $chosen 0]
+    set chosen [nearest_cell $trunk_driver [lsort -unique [concat [[$trunk_driver getMaster] getName] \
+        $::env(TRUNK_DRIVERS)]] $offset [list trunk_offset $pins]]
     puts [format "cts: %s carries %d branch drivers, its %d registers %.1f ps after the mean as built, now %.1f through %s" \
         $net_name $count [llength $pins] $offset [lindex $chosen 1] [lindex $chosen 0]]
 }
@@ -548,15 +543,8 @@ foreach clock {clk_div2 clk_div4} gate_name {u_gate_div2 u_gate_div4} {
     }
     set root [lindex $roots 0]
     set target [expr {[dict get $divided_means $clock] + $shift}]
-    set chosen {}
-    foreach cell [lsort -unique [concat [[$root getMaster] getName] $::env(DIVIDED_CLOCK_BUFFERS)]] {
-        replace_cell [$root getName] $cell
-        set now [clock_mean $clock]
-        if {![llength $chosen] || abs($now - $target) < abs([lindex $chosen 1] - $target)} {
-            set chosen [list $cell $now]
-        }
-    }
-    replace_cell [$root getName] [lindex $chosen 0]
+    set chosen [nearest_cell $root [lsort -unique [concat [[$root getMaster] getName] $::env(DIVIDED_CLOCK_BUFFERS)]] \
+        $target [list clock_mean $clock]]
     puts [format "cts: %s at %.1f ps before the branches, clk_fast %.1f ps later since, %s now %s at %.1f ps" \
         $clock [dict get $divided_means $clock] $shift [$root getName] [lindex $chosen 0] [lindex $chosen 1]]
 }
