@@ -660,3 +660,23 @@ handoff-check:
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check_timing,$(mode),$(corner))))
 	@if [ -s $(HANDOFF_FAILED) ]; then echo "handoff-check: failed: $$(paste -sd, $(HANDOFF_FAILED))"; exit 1; fi
 	@echo "handoff-check: every hand-off view agrees with the final layout"
+
+# Metal-only ECO on the released layout: lane error flags
+# The released RTL, model and bench stay as they are. The ECO's change to
+# them is a set of patches in eco/, applied to a copy with its own design
+# description, which its sign-off configuration and its synthesis read.
+ECO_PATCHES := $(ROOT)/eco/rtl.patch $(wildcard $(ROOT)/eco/bench.patch)
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_DESIGN_JSON := $(ECO_SOURCE)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+.PHONY: eco-source eco-synth
+
+eco-source:
+	$(PYTHON) $(ROOT)/eco/make_source.py --root $(ROOT) --out $(ECO_SOURCE) $(ECO_PATCHES)
+
+# Synthesis of the patched RTL, with the released design's settings, for
+# the equivalence proofs of the ECO's netlist
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+		NETLIST=$(ECO_SYNTH_DIR)/sarawak_tam.v
