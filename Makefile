@@ -682,3 +682,26 @@ eco-source:
 eco-synth: eco-source
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 		NETLIST=$(ECO_SYNTH_DIR)/sarawak_tam.v
+
+# The ECO itself: the flags' logic wired from spares on release 1.5's final
+# database, as the flow variant flags with its own final report, DEF,
+# netlist and GDS
+LANE_FLAGS_VARIANT := flags
+LANE_FLAGS_RESULTS := $(FLOW_DIR)/results/asap7/sarawak_tam/$(LANE_FLAGS_VARIANT)
+LANE_FLAGS_ORFS = $(ORFS) FLOW_VARIANT=$(LANE_FLAGS_VARIANT)
+# Hold margin of the new paths: the lead of the flow's hold estimate over
+# sign-off's, 6.6 ps at FF on run R's layout (make hold-margin)
+LANE_FLAGS_HOLD_MARGIN := 6.6
+LANE_FLAGS_SCRIPTS := $(ROOT)/eco/lane_flags.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/undriven_sdc.tcl \
+	$(FLOW_SCRIPTS)/merge_gds.py
+.PHONY: lane-flags do-lane-flags
+
+lane-flags: eco
+	$(call stage,lane-flags,$(LANE_FLAGS_RESULTS)/6_final.gds,$(ECO_RESULTS)/eco.inputs.sha256 $(LANE_FLAGS_SCRIPTS),$(FLOW_SETTINGS) $(LANE_FLAGS_HOLD_MARGIN))
+
+do-lane-flags:
+	rm -rf $(LANE_FLAGS_RESULTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/eco/lane_flags.tcl RUN_LOG_NAME_STEM=8_lane_flags \
+		LANE_FLAGS_RESULTS_DIR=$(LANE_FLAGS_RESULTS) LANE_FLAGS_HOLD_MARGIN=$(LANE_FLAGS_HOLD_MARGIN)
+	$(LANE_FLAGS_ORFS) do-6_final.sdc do-6_report
+	$(call merge_gds,$(LANE_FLAGS_VARIANT))

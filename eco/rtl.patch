@@ -75,7 +75,7 @@
      logic [5:0]              slot;
      logic [2:0]              lane;
      logic [10*TAP_LANES-1:0] tap_data;
-@@ -115,7 +125,33 @@
+@@ -115,7 +125,35 @@
      // that is set again in the same cycle.
      assign flag_clear_mask = '1;
  
@@ -105,8 +105,10 @@
 +        end
 +    end
 +
-+    assign status_word = {status_flags[5:0], div2_ready, fast_ready, aligned, 5'd0, status_flags[7:6],
-+                          conflict_flag, misalign_flags};
++    // A STATUS_READ reply carries bits 29 to 0 alone, so lanes 4 and 5 take
++    // bits 11 and 12.
++    assign status_word = {2'd0, status_flags[3:0], div2_ready, fast_ready, aligned, 3'd0, status_flags[5:4],
++                          status_flags[7:6], conflict_flag, misalign_flags};
  
      assign requests_left = (sub_write_req & ~sub_write_done)
                           | (tap_commit_req & ~tap_commit_done)
