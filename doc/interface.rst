@@ -227,7 +227,7 @@ when received.
      -
      - reads the status word, and with clear clears the sticky flags that it
        returns
-     - word 0: the status word
+     - word 0: status word bits 29 to 0
 
 .. list-table:: Reply header
    :header-rows: 1
@@ -279,12 +279,18 @@ header after a clk_div4 reset.
 Commands that need clk_fast are TAP_WRITE, SUB_WRITE, COMMIT, GEN_MODE,
 COUNT_READ and STATUS_READ. CHK_MODE is served in clk_div4 alone. STATUS_READ
 is also served in clk_div4 alone while clk_fast is not ready, with the
-clk_fast fields zero, and its reply is then OK. A command that clk_fast has
-not completed when clk_div4 enters reset is abandoned, and a write that had
-already landed stays.
+clk_fast fields zero (the lane error flags among them), and its reply is then
+OK. A command that clk_fast has not completed when clk_div4 enters reset is
+abandoned, and a write that had already landed stays.
 
 Status word
 -----------
+
+From release 1.6 the status word carries one sticky error flag per tap lane,
+so that one STATUS_READ names the lanes that saw bit errors since the last
+clear, where software had to read up to 384 error counts before. Release 1.6
+is a metal-only ECO on the layout of release 1.5 (commit ``e182816``), and
+release 1.5 reads the bits of the lane error flags as zero.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +304,12 @@ Status word
    * - 8
      - tap conflict flag (a conflicting row reached the decoder)
      - sticky, cleared by STATUS_READ with clear
+   * - 9, 10
+     - error flags of lanes 6 and 7 (release 1.6, TAP_LANES 7 or 8)
+     - sticky, cleared by STATUS_READ with clear
+   * - 15 to 11
+     - zero
+     -
    * - 23 to 16
      - current alignment of each group
      - live
@@ -307,9 +319,33 @@ Status word
    * - 25
      - clk_div2 ready (out of reset, checker-state sweep done)
      - live
+   * - 31 to 26
+     - error flags of lanes 0 to 5, lane l in bit 26 + l (release 1.6)
+     - sticky, cleared by STATUS_READ with clear
+
+The flag of a lane that the build does not have reads 0, so at TAP_LANES = 6
+bits 9 and 10 are zero.
+
+A lane's error flag is set in the clk_fast cycle after an error-count pass
+whose bit errors for that lane are not zero, whether or not the stored count
+then saturates. Both lanes of a pair are passed on the strobe of the
+pair's first lane (lane 2m of lanes 2m and 2m+1), and both flags take that
+strobe.
 
 A STATUS_READ with clear reads and clears the sticky flags in one clk_fast
-cycle. A flag that is set again in that cycle stays set.
+cycle. A flag that is set again in that cycle stays set, so the reply shows
+it as it was before the cycle and it reads 1 afterwards. A STATUS_READ
+without clear leaves every flag as it is.
+
+The lane error flags are on no scan chain. While ``test_mode`` is high each
+flag is blocked from the result register that holds the reply, so scan
+capture sees the constants of release 1.5 in those bits. In mode ``func``
+``test_mode`` is low.
+
+Note that a payload word carries 30 bits of data, so the STATUS_READ reply
+returns status bits 29 to 0 alone. The flags of lanes 4 and 5 (bits 30 and
+31) are kept in the block but do not reach the fabric in the ECO as designed.
+This is open.
 
 Requests that meet
 ------------------
@@ -348,6 +384,14 @@ Requests that meet
      - reply NOT_READY. A write that had landed is cleared by the sweep
    * - clk_div4 reset while a command is outstanding
      - no reply. The command is abandoned, or stays if its write had landed
+   * - lane error flags and a clk_fast reset
+     - the flags are held clear, and cannot be set, until clk_fast is ready
+       (reset and sweep), and the clear wins over a set. A STATUS_READ in the
+       first ready cycle shows every lane flag clear, even if errors were
+       pending at the reset or passes were made during the sweep
+   * - lane error flags and a clk_div2 reset, a clk_div4 reset, CHK_MODE or
+       COUNT_READ with clear
+     - the flags are kept
    * - word in the first cycle after a reset ends
      - cfg_rx_ready is low until clk_div4 has left reset. Commands that need
        clk_fast are refused with NOT_READY until its sweep ends
