@@ -550,16 +550,18 @@ Power and IR drop
 Static IR drop is at most 3% per rail at the workload's power, with 2.2 mW for
 each slot memory and 1.0 mW for each 64 x 64 macro (33.6 mW of macros in all).
 Sign-off counts more than that. It adds these figures to the fakeregfile
-Liberty's own clock-pin power of about 8.4 mW a macro, so it sees 238 mW of
-macros and about 299 mW in all, 10 W/mm2 over the die. We size the grid for
-sign-off's count, so the stated power is covered as well. Those are the
-figures without clock gating. With the gates, sign-off sees 240.72 mW
-at the bench workload, and the grid keeps the ungated sizing.
+Liberty's own clock-pin power, 1.345 pJ on each edge of each of the two clock
+pins, which is 8.4 mW a macro at 1,555.2 MHz. Without clock gating, run D's
+sign-off therefore counted 237.9 mW of macros in 299.28 mW, about 10 W/mm2
+over the die. We size the grid for that ungated count, so the stated power is
+covered as well. With the gates, the sign-off of release 1.5 (run R) counts
+240.94 mW at the bench workload, and the grid keeps the ungated sizing.
 
-The current is far from even. The north row of ten macros draws about
-95 mW in a strip 28 um high, and the two slot-memory columns draw 86 mW. The
-grid is therefore sized level by level so that the current never runs far on
-a thin layer:
+The current is far from even. At 9.4 mW a 64 x 64 macro and 10.6 mW a slot
+memory by sign-off's count, the north row of ten macros draws about 94 mW in a
+strip 28 um high, and the two slot-memory columns draw about 85 mW. The grid
+is therefore sized level by level so that the current never runs far on a
+thin layer:
 
 - M8 and M9 form the mesh. They carry no signals, so their straps take the
   rule deck's widest width of 2 um at the wide-metal spacing of 1 um, every
@@ -586,18 +588,18 @@ each rail.
 Size
 ----
 
-At TAP_LANES = 6 the first synthesis gave 58,953 cells (59,010 in the
-sign-off size check, 16,062 registers), and the first routed layout placed
-73,688 cells, against the requirements' estimate of about 80,000 as placed.
-Each lane costs about 5,000 synthesized cells, so seven or eight lanes would
-come nearer 80,000, but they would also add a checker-state macro a lane, a
+At TAP_LANES = 6 the first synthesis (run 1) gave 58,953 cells, 16,079 of
+them registers, and the sign-off of run D counted 59,010 synthesized and
+73,688 placed cells, against the requirements' estimate of about 80,000 as
+placed. Each lane costs about 5,000 synthesized cells, so seven or eight lanes
+would come nearer 80,000, but they would also add a checker-state macro a lane, a
 fourth error-count macro and a second tap-map macro a page (28 or 29 macros
 against the 24 that the requirements state). TAP_LANES therefore stays at 6,
 and the planned size is corrected to about 60,000 synthesized and 74,000
 placed cells.
 
-The outline is sized from the synthesized cell area (8,997 um2 of standard
+The outline is sized from run 1's synthesized cell area (8,997 um2 of standard
 cells) with allowances for repair (6%), port buffers, the scan flops (1,171
 um2) and taps, plus 5,992 um2 of macros, at 62%. That gives a core of 147.4 by
-185.2 um and a die of 151.7 by 189.5 um (the layout document gives the
-derivation).
+185.2 um and a die of 151.7 by 189.5 um (Sarawak-TAM layout, Die size).
+Releases 1.0 to 1.5 keep the outline frozen at 151.794 by 189.810 um.
