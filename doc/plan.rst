@@ -188,8 +188,9 @@ Mode ``func`` is normal operation with ``test_mode`` and ``scan_en`` low. In
 mode ``shift`` ``test_mode`` and ``scan_en`` are high, scan_clk clocks every
 flop through the root mux and the open clock gates, the reset synchronizers'
 outputs are held inactive, and sixteen scan chains run from ``scan_in[i]`` to
-``scan_out[i]``. Every flop except the reset synchronizers becomes an ASAP7
-scan flop (SDFH). Its only output is QN, so each chain inverts at every flop.
+``scan_out[i]``. Every flop except the reset synchronizers, and from release
+1.6 the lane error flags (Lane error flags, below), becomes an ASAP7 scan flop
+(SDFH). Its only output is QN, so each chain inverts at every flop.
 The chains are stitched by location, each inside one clock domain where it can
 be, with a lockup latch where a chain changes domain.
 
@@ -602,4 +603,118 @@ The outline is sized from run 1's synthesized cell area (8,997 um2 of standard
 cells) with allowances for repair (6%), port buffers, the scan flops (1,171
 um2) and taps, plus 5,992 um2 of macros, at 62%. That gives a core of 147.4 by
 185.2 um and a die of 151.7 by 189.5 um (Sarawak-TAM layout, Die size).
-Releases 1.0 to 1.5 keep the outline frozen at 151.794 by 189.810 um.
+Releases 1.0 to 1.5 keep the outline frozen at 151.794 by 189.810 um, and
+release 1.6 keeps it as well.
+
+Lane error flags (release 1.6)
+------------------------------
+
+Software finds a failing tap lane today by reading up to 384 error counts
+over the clk_div4 fabric. Release 1.6 gives the status word one sticky error
+flag per lane, set by an error-count pass that finds bit errors on that lane
+and cleared by a STATUS_READ with clear, so one STATUS_READ names the lanes
+that saw errors since the last clear. The flags are held clear while
+clk_fast is not ready, and no other reset touches them. Their bits and rules
+are in the Sarawak-TAM interface specification (Status word, Requests that
+meet), and the Design review gives the three findings on this plan (E1 to
+E3).
+
+The change comes after the masks, so it is made as a metal-only ECO on
+release 1.5's routed layout (commit ``e182816``), by the method that the
+Integration notes give (Spare cells and metal-only changes). It adds no cell and
+moves none. It connects spares in the base layers and routes them on M2 to
+M7. We expect it to take about 80 of the 2,245 spares.
+
+Logic of one flag
+~~~~~~~~~~~~~~~~~
+
+Each flag is made of three parts, all from spares and all on clk_fast:
+
+- a 7-input OR of the lane's ``pass_errors`` (the bit errors of its pass,
+  registered in the lane on clk_fast, with no reset), gated by the pass strobe
+  and by ``fast_ready``. The two lanes of a pair take the strobe of the pair's
+  first lane, on which the error-count unit passes both
+- a set, hold and clear term into one spare flop
+- the flag's term into the D input of the result register for STATUS_READ,
+  blocked while ``test_mode`` is high
+
+The spare flop is a DFFHQNx1 with no reset and no scan input, and its only
+output is QN. Either the stored value or the merge term therefore carries one
+inversion, and only the proof of the final netlist shows that each one was
+wired the right way (E2).
+
+Clear and clock
+~~~~~~~~~~~~~~~
+
+The spare flop has no reset pin, so the clear is synchronous. The flag's D
+input is low in every cycle in which ``fast_ready`` is low, whatever the set
+term says. The clear is taken from ``fast_ready`` and not from the clk_fast
+reset, because the reset is released 64 cycles before the sweep ends. Passes
+can be made in those cycles, and ``pass_errors`` can still hold a count from
+before the reset (E1). The same clear gives the flags a known value at
+power-on, once clk_fast has run during the reset.
+
+Each spare flop's clock pin, tied low in release 1.5, goes to the nearest
+clk_fast leaf net that has no clock gate above it. A leaf behind a register
+clock gate stops in that group's idle cycles, and the flag would then miss a
+set or a clear. The new sinks load their leaf nets, and clk_fast's skew was
+57.4 ps at SS in run R against the 60 ps limit, so the clock report is run
+again on the ECO's layout.
+
+Scan
+~~~~
+
+The flag flops are on no scan chain, and the chains stay as released. Their
+clock leaves carry scan_clk in mode ``shift`` and their D inputs come from
+logic that the shift fills with chain data, so in shift and in scan capture
+they hold unknown values. Each flag's term into the result register is
+therefore blocked while ``test_mode`` is high, and capture sees the constants
+of release 1.5 in bits 26 to 31 (E3). Scan tests none of the ECO's cells. The
+ECO's run record lists them with their count as a loss of coverage.
+
+Hold margin
+~~~~~~~~~~~
+
+Hold on the new paths is repaired with the spare groups' delay cells (HB1 to
+HB4). The flow's ECO stage works to a 5 ps margin, but on run R's layout its
+extraction read hold up to 6.6 ps above sign-off's at FF (Sarawak-TAM layout,
+Hold repair). An endpoint that the flow leaves at a margin m thus reads at
+least m - 6.6 ps at sign-off, so the new paths are repaired to at least 6.6 ps
+in the flow's timing. At 5 ps an endpoint could read -1.6 ps at sign-off.
+
+Sources and sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+The released RTL, model, bench and layout scripts stay as they are, so
+``make`` still rebuilds release 1.5's database byte for byte. The ECO's
+change to the RTL, model and bench is a set of patches in ``eco/``. ``make
+eco-source`` applies them to a copy in ``build/eco/source`` and writes its
+own design description there, which the ECO's sign-off reads.
+
+The netlist written from the ECO's database is the final netlist. Sign-off's
+rtl and equiv checks and CI's equivalence run prove that netlist against the
+patched RTL, with each spare flop matched to its flag register. A proof on a
+separate synthesis of the patched RTL would never see the layout. A lane's
+flag on the wrong bit, or a QN wired without its inversion, would pass it,
+and LVS would pass as well, since it compares the layout with the ECO
+database's own netlist (E2).
+
+The ECO has its own sign-off configuration and make targets, and release
+1.5's configuration stays as it is.
+
+.. list-table:: ECO sign-off configuration
+   :header-rows: 1
+
+   * - Item
+     - Setting
+   * - configuration
+     - ``signoff/sarawak_tam_eco.toml``
+   * - limits
+     - ``signoff/sarawak_tam_eco.limits.toml``, equal to release 1.5's
+   * - design description
+     - the patched copy's, written by ``make eco-source``
+   * - ``[frozen]`` start
+     - release 1.5's final database, which ``make`` rebuilds
+   * - ``[frozen]`` keeps
+     - base layers, ports, pins, pin order and outline. The logic changes, so
+       it is not kept
