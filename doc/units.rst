@@ -73,7 +73,8 @@ Hierarchy
    * - ``u_cmd_fast``
      - ``tam_cmd_fast``
      - clk_fast
-     - clk_fast end of the command handshake, status read and clear
+     - clk_fast end of the command handshake, status read and clear. With
+       the ECO's patch also the lane error flags ``lane_flags``
 
 Every macro instance inside a wrapper is named ``u_macro``. The slot banks
 are instantiated inside ``u_tap``, beside the decoder that drives their read
@@ -212,7 +213,8 @@ the requester drops it because of a reset.
      - high in mode ``shift``. It selects scan_clk at the root mux and is the
        test enable of every clock gate, so each gate is open while the chains
        shift. It goes to ``u_clocks``, ``u_tap`` (and its slot banks),
-       ``u_generator`` and every ``g_lane[l].u_lane``
+       ``u_generator`` and every ``g_lane[l].u_lane``, and with the ECO's
+       patch to ``u_cmd_fast``, where it blocks the lane error flags
 
 .. list-table:: From ``u_clocks``
    :header-rows: 1
@@ -308,6 +310,24 @@ the requester drops it because of a reset.
      - in
      - from the lanes: clk_div2 out of reset and every checker-state sweep
        done
+   * - ``lane_pass[TAP_LANES-1:0]`` (ECO patch)
+     - in
+     - error-count pass strobe of each lane, wired in the top as
+       ``pass[2*(l/2)]``, the strobe of the pair's first lane, on which the
+       error-count unit passes both lanes
+   * - ``lane_errors[7*TAP_LANES-1:0]`` (ECO patch)
+     - in
+     - the lanes' ``pass_errors``, 7 bits a lane, registered in the lane on
+       clk_fast with no reset
+
+The entries marked as the ECO's patch exist only in the patched copy of the
+design that ``eco/rtl.patch`` makes (``make eco-source``), not in the released
+RTL under ``rtl/``. In that copy ``u_cmd_fast`` holds one flag a lane in
+``lane_flags[TAP_LANES-1:0]``, a register without reset that is cleared while
+``fast_ready`` is low and set by ``lane_pass`` with nonzero ``lane_errors``.
+Each flag reaches the status word through a term that ``test_mode`` blocks.
+The Sarawak-TAM interface specification (Status word) gives the bits and
+rules.
 
 .. list-table:: From ``u_cfg``
    :header-rows: 1
