@@ -160,3 +160,58 @@ covers it.
      - The gearbox pairs by the slot number carried with each word, and drops
        an even word whose partner does not follow.
      - ``alignment``
+
+Lane error flags
+----------------
+
+The review of the plan for the lane error flags, the metal-only ECO of
+release 1.6, gave E1 to E3. The fixes are in the Sarawak-TAM specification
+(Lane error flags) and the interface specification (Status word). The bench
+runs of the patched copy have no names yet, so the last column describes
+each case. None of these runs and checks has been made yet, and their results
+belong to the ECO's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A clk_fast reset in mid-traffic or from a random start. A clear taken
+       from the reset synchronizer releases before the 64-cycle sweep, and a
+       set gated by the pass strobe alone can set a flag during the sweep,
+       since ``pass_errors`` has no reset. The first STATUS_READ after
+       fast_ready then reports a lane that saw no error since the reset.
+     - serious
+     - The flags are held clear, and cannot be set, while clk_fast is not
+       ready (the net behind fast_ready), and the clear wins over a set.
+     - bench on the patched copy: a clk_fast reset alone in mid-traffic with
+       errors pending, at its minimum length and from a random start, and a
+       STATUS_READ in the first ready cycle that shows every flag clear
+   * - E2
+     - Equivalence proved on a separate synthesis of the patched RTL. A
+       swapped lane (lane 1's flag on bit 28) or a QN wired without its
+       inversion in the ECO database passes that proof and LVS.
+     - serious
+     - The netlist written from the ECO database is the final netlist.
+       Sign-off's rtl and equiv checks and CI's equivalence run prove it
+       against the patched RTL, with each spare flop matched to its flag
+       register.
+     - sign-off rtl and equiv on the ECO's configuration; CI's equivalence
+       run on the ECO's netlist
+   * - E3
+     - The flag flops are no scan flops but sit on clk_fast leaves, so in
+       mode shift and in scan capture they hold unknown values. The merge
+       term would pass them into result-register bits 26 to 31 during
+       capture, where the released logic had constants.
+     - moderate
+     - Each flag's term into the result register is blocked while test_mode
+       is high. The chains stay as released, and the ECO's cells that scan
+       does not test are listed with their count as a loss of coverage.
+     - scan shift simulation through every chain on the ECO's netlist;
+       four-state run with test_mode high in which result bits 26 to 31 are
+       known
