@@ -4,7 +4,8 @@ Runs
 One row a layout run, newest last. Slack is at SS for setup and the worst
 corner for hold, in ps. Overflow is global-route overflow (gcell edges over
 capacity). DRC is the router's own marker count on the final database. Area is
-the standard-cell area.
+the standard-cell area. The `releases page <releases.rst>`__ names each
+release by its commit, with its runs and verdicts.
 
 .. list-table::
    :header-rows: 1
