@@ -81,34 +81,37 @@ clk_div2 and clk_div4 are made inside and leave only as the timing of the
 north and south ports. The clock page gives the whole table per domain and
 crossing. The insertion that the neighbours must match is that of clk_fast.
 
-.. list-table:: Clock insertion from the pin (ps)
+.. list-table:: Clock insertion from the pin, run R (ps)
    :header-rows: 1
 
    * - Clock
      - SS min / mean / max
      - FF min / mean / max
    * - clk_fast
-     - 281.9 / 306.7 / 336.8
-     - 160.4 / 186.0 / 212.2
+     - 276.3 / 309.6 / 333.7
+     - 160.9 / 187.2 / 202.2
    * - clk_div2
-     - 292.7 / 298.2 / 308.7
-     - 172.7 / 178.1 / 187.1
+     - 300.4 / 306.2 / 315.2
+     - 174.6 / 180.3 / 188.2
    * - clk_div4
-     - 305.2 / 308.4 / 314.8
-     - 179.2 / 182.2 / 185.6
+     - 313.0 / 315.6 / 320.3
+     - 185.2 / 187.7 / 190.2
    * - scan_clk (mode shift)
-     - 280.0 / 302.5 / 334.9
-     - 159.0 / 182.3 / 210.7
+     - 274.4 / 306.9 / 331.8
+     - 159.5 / 183.9 / 200.7
 
-The register files are clocked up to 24.8 ps ahead of the flops' mean at SS
-and 25.6 ps at FF, which their 50 ps of hold asks for. The 512 ingress capture
-registers are clocked up to 24.3 ps ahead of the mean at SS (18.3 ps at FF),
-within sign-off's window of 5% of the period for registers on port paths. The
-ingress budgets count from the mean, so the hand-off constraints and models
-already hold this lead, and the ingress neighbour's outputs must meet them.
-The ingress and egress neighbours build their trees to the same insertion, so
-the top should balance its clk_fast branch to each instance to within the skew
-that those interfaces allow.
+In run R the register files are clocked up to 28.6 ps ahead of the registers'
+mean at SS and 26.4 ps at FF, which their 50 ps of hold asks for. The 512
+ingress capture registers are clocked up to 33.4 ps ahead of that mean at SS
+(23.8 ps at FF) by the clock report. Sign-off holds registers on port paths
+within 5% of the period (32.2 ps) of the mean clock arrival, and with its own
+extraction it finds the earliest of them (``u_ingress/data_q[3]``) 30.2 ps
+ahead at SS and 24.2 ps at FF, so they are 2.0 ps inside that window at SS.
+The ingress budgets count from the mean, so the hand-off constraints and
+models already hold this lead, and the ingress neighbour's outputs must meet
+them. The ingress and egress neighbours build their trees to the same
+insertion, so the top should balance its clk_fast branch to each instance to
+within the skew that those interfaces allow.
 
 Inside the block, 115 clock gates cut clk_fast: the divider's two, one on
 each of 17 register-file ports and one on each of 96 register groups. Each
@@ -272,8 +275,10 @@ Known weaknesses
   save less in steady traffic (see Power).
 - clk_fast's skew, macro pins counted, is 57.4 ps at SS against the 60 ps
   limit, set by the macro branches, which are clocked up to 40 ps before the
-  latest register, and by the latest registers below one trunk. A change
-  that moves the tree needs the clock report again.
+  latest register, and by the latest registers below one trunk. The earliest
+  ingress register stands 2.0 ps inside sign-off's window for port registers
+  at SS (see Clocks). A change that moves the tree needs the clock report
+  again.
 - The flow's last hold repair works to 5 ps, and on release 1.5's layout
   its extraction read hold up to 6.6 ps above sign-off's at the same
   endpoints (layout notes, Hold repair). Sign-off's least hold is +3.9 ps at
@@ -387,30 +392,30 @@ clk_div4, for example with clocks of the divided waveform on the block's
 ``clk_fast`` pin and the paths between different clocks cut, as the model
 check does. In mode shift every arc is related to ``scan_clk``.
 
-.. list-table:: Clock pins in the models, at an ideal clock edge (ps)
+.. list-table:: Clock pins in the models of run R, at an ideal clock edge (ps)
    :header-rows: 1
 
    * - Model
      - Insertion, earliest to latest register
      - Minimum period
    * - func SS
-     - 264.6 to 347.4
-     - 622.2
+     - 259.5 to 343.8
+     - 607.4
    * - func TT
-     - 197.2 to 262.0
-     - 430.4
+     - 194.0 to 254.9
+     - 425.1
    * - func FF
-     - 155.8 to 218.0
-     - 367.8
+     - 154.9 to 207.4
+     - 368.2
    * - shift SS
-     - 261.6 to 346.5
-     - 1,134.3
+     - 256.5 to 343.0
+     - 1,175.5
    * - shift TT
-     - 194.7 to 261.2
-     - 760.9
+     - 191.5 to 254.1
+     - 791.4
    * - shift FF
-     - 153.6 to 217.2
-     - 559.8
+     - 152.6 to 206.6
+     - 580.2
 
 Each clock-to-output arc comes twice. The plain group holds the late delays
 and the group with ``sdf_cond : "1'b1"`` the early ones, so a timer that takes

@@ -631,9 +631,10 @@ Hold at the inputs
 The constraints assume a BUFx2 in front of every input. A top that drives an
 input from a stronger cell gives it a sharper edge, which arrives earlier, so
 an input can meet hold with the assumed driver and miss it without one. The
-ingress registers are clocked up to 27 ps ahead of the mean, and each input
-reaches its register through a port buffer and at most one delay cell, so
-these inputs have little to spare. In release 1.2, 61 inputs missed hold
+ingress branches are built to clock their registers up to 27 ps ahead of the
+mean at SS (single registers up to 33.4 ps once routed, in run R), and each
+input reaches its register through a port buffer and at most one delay cell,
+so these inputs have little to spare. In release 1.2, 61 inputs missed hold
 without the drivers, by up to 13.1 ps.
 
 Releases 1.3 and 1.4 met hold at every input without the drivers by a
@@ -655,8 +656,8 @@ extraction exactly. They are therefore repaired to 1 ps
 sign-off's extraction needs. The repair takes one margin for every mode, so
 the flow's copies of the constraints without drivers carry a hold
 uncertainty 4 ps below the specification's 8 ps, and the check reads the
-full 8 ps. Without a driver an ``ig_data`` input reads 1.9 to 8.5 ps less
-hold at FF than with one. At the 5 ps margin, run Q's second repair after the
+full 8 ps. Without a driver an ``ig_data`` input read 1.9 to 8.5 ps less
+hold at FF than with one in run Q. At the 5 ps margin, run Q's second repair after the
 tree put 258 cells on 252 endpoints, and at 1 ps it put 12 to 25 in the
 trials of run record 015.
 

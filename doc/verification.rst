@@ -254,9 +254,11 @@ conflicting tap-map row at the decoder, which no port can create.
 Timing that touches the register files rests on their typical-only Liberty,
 which the constraints derate twice as much as the cells, and on their empty
 layout, so it is an estimate. Every input meets hold without the input
-drivers that the constraints assume, since the flow repairs hold in modes
-without them as well, by 5.1 ps at the least (``make
-input-hold``). Releases 1.3 and 1.4 got there by a metal-only patch.
+drivers that the constraints assume, since the flow repairs hold in the modes
+without them as well, to 1 ps. In run R the least of them reads +1.9 ps
+(``ig_data[375]``, mode shift at FF, ``make input-hold``), so the top has
+little hold to lose ahead of a port. Releases 1.3 and 1.4 got there by a
+metal-only patch.
 
 The mutant runs start from all ones, so a register group whose gate never
 opens, and which the bench only ever needs at one, shows only in four-state
