@@ -198,6 +198,64 @@ SDFH has only QN), so a chain of odd length inverts its data. The scan inputs
 and outputs have a 2 ns budget against scan_clk. In mode func ``test_mode``,
 ``scan_en``, ``scan_clk`` and ``scan_in`` must be held low.
 
+Changing test_mode
+~~~~~~~~~~~~~~~~~~
+
+``test_mode`` may change only while ``clk_fast`` and ``scan_clk`` are both
+held low. It selects the clock of every register at the root mux, it is the
+test enable of every clock gate, and it masks the outputs of the five reset
+synchronizers (``reset = timed_stage[1] & ~test_mode``). A change therefore
+moves the clock of every register and, at the same time, the data of many of
+them. With a clock running, the mux can pass a short pulse or an extra edge
+just as the resets let go and the gates open, and what a register takes then
+is a race, in the cells as in a simulator. With both clocks low the mux
+switches between two low inputs, and each gate's latch is transparent and
+follows its new test enable with no pulse at its output.
+
+Neither mode times the change, because both hold ``test_mode`` constant, so
+the clocks should stay low for a generous time after it, for example one
+scan_clk period (10 ns). In mode func the paths from the reset masks to the
+registers are timed within one period of their own clock, which that wait
+covers several times over. On the way back to mode func every register holds
+what the chains left, and the divider's phase is undefined, so the power-on
+sequence (Reset and sync sequence, above) must follow before any traffic.
+
+Synthesis reports this race at 178 places of release 1.5's RTL (commit
+``d1698ef``). We traced ``test_mode`` to each of them in the flattened RTL,
+and every one is reached in one of the ways below, on top of the root mux,
+which clocks every register.
+
+.. list-table:: Places where synthesis reports a test_mode race
+   :header-rows: 1
+
+   * - Places
+     - Count
+     - Further path of ``test_mode``
+   * - registers with a synchronous reset on clk_fast: the sweep, the fast
+       command unit, ingress, the tap, the generator, the lanes, the error
+       counts, the divider and the views of the divided domains' resets
+     - 77
+     - a reset mask into the data
+   * - registers with a synchronous reset behind a gate: the configuration
+       unit and its reply on clk_div4, the test port on clk_div2, the bank
+       valid flags, the generator's write-back data and the view of
+       rst_fast on clk_div4
+     - 23
+     - a reset mask into the data, and a gate's test enable into the clock
+   * - registers without a reset behind a gate: the checkers and the lanes'
+       pair registers on clk_div2, the bank read data, the generator's word
+       and pattern queues, the configuration unit's handshake samples and the
+       synchronizers of rst_div2 and rst_div4; and 4 register-file clock pins
+     - 77
+     - a gate's test enable into the clock
+   * - the clock gate (``tam_clock_gate``)
+     - 1
+     - the test enable is the data of the gate's own latch
+
+Registers that the list leaves out, such as the ingress data and the egress
+pipeline, have no reset and an ungated clock, so only their clock moves with
+``test_mode``.
+
 Spare cells and metal-only changes
 ----------------------------------
 
