@@ -206,12 +206,12 @@ belong to the ECO's run record.
    * - E3
      - The flag flops are no scan flops but sit on clk_fast leaves, so in
        mode shift and in scan capture they hold unknown values. The merge
-       term would pass them into result-register bits 26 to 31 during
+       term would pass them into the result register's flag bits during
        capture, where the released logic had constants.
      - moderate
      - Each flag's term into the result register is blocked while test_mode
        is high. The chains stay as released, and the ECO's cells that scan
        does not test are listed with their count as a loss of coverage.
      - scan shift simulation through every chain on the ECO's netlist;
-       four-state run with test_mode high in which result bits 26 to 31 are
+       four-state run with test_mode high in which the result's flag bits are
        known

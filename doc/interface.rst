@@ -307,7 +307,10 @@ release 1.5 reads the bits of the lane error flags as zero.
    * - 9, 10
      - error flags of lanes 6 and 7 (release 1.6, TAP_LANES 7 or 8)
      - sticky, cleared by STATUS_READ with clear
-   * - 15 to 11
+   * - 11, 12
+     - error flags of lanes 4 and 5 (release 1.6)
+     - sticky, cleared by STATUS_READ with clear
+   * - 15 to 13
      - zero
      -
    * - 23 to 16
@@ -319,9 +322,12 @@ release 1.5 reads the bits of the lane error flags as zero.
    * - 25
      - clk_div2 ready (out of reset, checker-state sweep done)
      - live
-   * - 31 to 26
-     - error flags of lanes 0 to 5, lane l in bit 26 + l (release 1.6)
+   * - 29 to 26
+     - error flags of lanes 0 to 3, lane l in bit 26 + l (release 1.6)
      - sticky, cleared by STATUS_READ with clear
+   * - 31, 30
+     - zero
+     -
 
 The flag of a lane that the build does not have reads 0, so at TAP_LANES = 6
 bits 9 and 10 are zero.
@@ -342,10 +348,10 @@ flag is blocked from the result register that holds the reply, so scan
 capture sees the constants of release 1.5 in those bits. In mode ``func``
 ``test_mode`` is low.
 
-Note that a payload word carries 30 bits of data, so the STATUS_READ reply
-returns status bits 29 to 0 alone. The flags of lanes 4 and 5 (bits 30 and
-31) are kept in the block but do not reach the fabric in the ECO as designed.
-This is open.
+A payload word carries 30 bits of data, so the STATUS_READ reply returns
+status bits 29 to 0 alone. Lanes 4 and 5 therefore take bits 11 and 12 of the
+zero field, where lanes 0 to 3 follow on from bit 26, so that every lane's
+flag reaches the fabric in the one reply word.
 
 Requests that meet
 ------------------

@@ -635,8 +635,11 @@ Each flag is made of three parts, all from spares and all on clk_fast:
   and by ``fast_ready``. The two lanes of a pair take the strobe of the pair's
   first lane, on which the error-count unit passes both
 - a set, hold and clear term into one spare flop
-- the flag's term into the D input of the result register for STATUS_READ,
-  blocked while ``test_mode`` is high
+- the flag's term into the result register for STATUS_READ, blocked while
+  ``test_mode`` is high. It joins the status bit's data term, the count
+  reply, which is zero while the status word is taken, ahead of that term's
+  inverter, since the register's enable select arrives too late for one more
+  cell after it
 
 The spare flop is a DFFHQNx1 with no reset and no scan input, and its only
 output is QN. Either the stored value or the merge term therefore carries one
@@ -669,7 +672,7 @@ clock leaves carry scan_clk in mode ``shift`` and their D inputs come from
 logic that the shift fills with chain data, so in shift and in scan capture
 they hold unknown values. Each flag's term into the result register is
 therefore blocked while ``test_mode`` is high, and capture sees the constants
-of release 1.5 in bits 26 to 31 (E3). Scan tests none of the ECO's cells. The
+of release 1.5 in the flag bits (E3). Scan tests none of the ECO's cells. The
 ECO's run record lists them with their count as a loss of coverage.
 
 Hold margin

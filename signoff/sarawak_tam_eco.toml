@@ -8,13 +8,16 @@ design = "$build/eco/source/design.json"
 build = "build"
 
 [files]
-synth = "$build/flow/synth/sarawak_tam.v"
-def = "$build/flow/results/asap7/sarawak_tam/eco/6_final.def"
-gds = "$build/flow/results/asap7/sarawak_tam/eco/6_final.gds"
+synth = "$build/eco/synth/sarawak_tam.v"
+def = "$build/flow/results/asap7/sarawak_tam/flags/6_final.def"
+gds = "$build/flow/results/asap7/sarawak_tam/flags/6_final.gds"
 
-# The final layout is the ECO variant's. Sign-off's frozen check has no
-# start here: the clock gates changed the RTL, so every layer of the layout
-# is new.
+# The ECO changes the released layout's metal and via layers alone. Its
+# start is release 1.5's final database as make rebuilds it.
+[frozen]
+start = "$build/flow/results/asap7/sarawak_tam/eco/6_final.odb"
+keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline"]
+reason = "the lane flags are wired from spare cells of the released base layers, so no cell, place, pin or outline may change"
 
 [[mode]]
 name = "func"
