@@ -489,6 +489,8 @@ proc connect {inst pin net} {
     if {$iterm eq "NULL"} {
         error "lane_flags: [display $inst] has no pin $pin"
     }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         $old setDoNotTouch 0
@@ -497,6 +499,7 @@ proc connect {inst pin net} {
     }
     odb::dbITerm_connect $iterm $net
     touch $net
+    $inst setDoNotTouch $kept
 }
 
 set rows {}

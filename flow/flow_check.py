@@ -44,6 +44,8 @@ STAGES = [
           "6_finish.rpt", "6_report.log", "6_final.def"),
     Stage("eco", 7, "eco", "eco.inputs.sha256", "6_report.json", "finish",
           "6_finish.rpt", "6_report.log", "6_final.def"),
+    Stage("lane-flags", 8, "flags", "lane-flags.inputs.sha256", "6_report.json", "finish",
+          "6_finish.rpt", "6_report.log", "6_final.def"),
 ]
 STAGE_BY_NAME = {stage.name: stage for stage in STAGES}
 
@@ -249,7 +251,9 @@ class Checker:
 
     def route_log(self):
         """The log of the last detailed route, which the ECO runs only when it
-        repairs something."""
+        repairs something, and the lane-flag ECO always."""
+        if self.stage.name == "lane-flags":
+            return self.log("8_lane_flags.log", "eco", "eco")
         if self.stage.name == "eco":
             log = self.log("7_eco.log", "final")
             if "nets to route again" in log:
@@ -259,6 +263,8 @@ class Checker:
     def drc_report(self):
         """The last DRC report, and whether it checks the finished design as a
         whole rather than coming from a detailed route."""
+        if self.stage.name == "lane-flags":
+            return self.flow.file(self.flow.path("reports", "eco", "8_lane_flags_drc.rpt"), "eco"), False
         if self.stage.name == "eco":
             check = self.flow.path("reports", "base", "7_eco_check.rpt")
             since = self.flow.stamp_time("final")
@@ -284,8 +290,11 @@ class Checker:
         logs = []
         base = self.flow.path("logs", "base", "")
         for stage in STAGES[:STAGES.index(self.stage) + 1]:
-            if stage.name == "eco":
-                paths = sorted(base.glob("7_*.log")) + sorted(self.flow.path("logs", "eco", "").glob("[0-9]_*.log"))
+            if stage.name == "lane-flags":
+                paths = sorted(self.flow.path("logs", "eco", "").glob("8_*.log")) + \
+                    sorted(self.flow.path("logs", "flags", "").glob("[0-9]_*.log"))
+            elif stage.name == "eco":
+                paths = sorted(base.glob("7_*.log")) + sorted(self.flow.path("logs", "eco", "").glob("[0-7]_*.log"))
             else:
                 numbers = [1, 2] if stage.name == "floorplan" else [stage.number]
                 paths = [path for number in numbers for path in sorted(base.glob(f"{number}_*.log"))]

@@ -13,9 +13,10 @@ def = "$build/flow/results/asap7/sarawak_tam/flags/6_final.def"
 gds = "$build/flow/results/asap7/sarawak_tam/flags/6_final.gds"
 
 # The ECO changes the released layout's metal and via layers alone. Its
-# start is release 1.5's final database as make rebuilds it.
+# start is release 1.5's final layout as make rebuilds it, read from its DEF,
+# since sign-off's reader takes no database of a newer schema.
 [frozen]
-start = "$build/flow/results/asap7/sarawak_tam/eco/6_final.odb"
+start = "$build/flow/results/asap7/sarawak_tam/eco/6_final.def"
 keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline"]
 reason = "the lane flags are wired from spare cells of the released base layers, so no cell, place, pin or outline may change"
 

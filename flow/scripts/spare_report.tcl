@@ -49,7 +49,7 @@ proc def_status {inst} {
 # its output net ("" for an open output) and, for the first cell of a pair,
 # the one pin that this net may reach. Without a list no spare is used.
 set listed [dict create]
-set use_rows {buffer 0 pair 0 load 0}
+set use_rows {buffer 0 pair 0 load 0 logic 0}
 if {$patch_file ne ""} {
     if {![file isfile $patch_file] || ![file readable $patch_file]} {
         error "spare_report: cannot read the patch list $patch_file"
@@ -80,8 +80,11 @@ if {$patch_file ne ""} {
         lappend rows $row
     }
     close $channel
+    # A list of logic cells names each spare with its master, every input pin
+    # with its net, and its output pin with its net.
+    set logic_list [expr {"inputs" in $header && "output" in $header}]
     set missing {}
-    foreach key {input use net spare cell pin spare2 cell2 new_net} {
+    foreach key [expr {$logic_list ? {cell spare master inputs output} : {input use net spare cell pin spare2 cell2 new_net}}] {
         if {$key ni $header} {
             lappend missing $key
         }
@@ -90,6 +93,38 @@ if {$patch_file ne ""} {
         lappend failures "the patch list $patch_file has no header line"
     } elseif {[llength $missing]} {
         lappend failures "the patch list $patch_file has no column [join $missing {, }]"
+        set rows {}
+    }
+    if {$logic_list} {
+        foreach row $rows {
+            set where "patch list line [dict get $row line] ([dict get $row cell])"
+            set name [dict get $row spare]
+            set pins [dict create]
+            set faults {}
+            foreach item [split [dict get $row inputs] ,] {
+                if {![regexp {^([A-Za-z0-9_]+)=(.+)$} $item -> pin net]} {
+                    lappend faults "input '$item' is no PIN=NET"
+                } else {
+                    dict set pins $pin $net
+                }
+            }
+            if {![regexp {^([A-Za-z0-9_]+)=(.+)$} [dict get $row output] -> output_pin output_net]} {
+                lappend faults "output '[dict get $row output]' is no PIN=NET"
+            }
+            if {![dict size $pins]} {
+                lappend faults "no input"
+            }
+            if {[dict exists $listed $name]} {
+                lappend faults "$name is used by line [dict get $listed $name line] already"
+            }
+            if {[llength $faults]} {
+                lappend failures "$where: [join $faults {, }]"
+                continue
+            }
+            dict incr use_rows logic
+            dict set listed $name [dict create use logic line [dict get $row line] cell [dict get $row master] \
+                pin "" input "" output $output_net output_pin $output_pin only "" pins $pins]
+        }
         set rows {}
     }
 
@@ -202,6 +237,15 @@ dict for {name expected} $listed {
             lappend missing $net_name
         }
         dict set listed $name ${key}_net $net
+    }
+    if {[dict exists $expected pins]} {
+        dict for {pin net_name} [dict get $expected pins] {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                lappend missing $net_name
+            }
+            dict set listed $name pin_nets $pin $net
+        }
     }
     dict set listed $name judged [expr {![llength $missing]}]
     if {[llength $missing]} {
@@ -449,7 +493,7 @@ foreach inst $spare_insts {
         dict lappend kind_points $kind $x $y
         set state [expr {[dict exists $listed $name] ? [dict get $listed $name use] : "free"}]
     }
-    set usage [expr {$state in {buffer pair load} ? "used" : $state}]
+    set usage [expr {$state in {buffer pair load logic} ? "used" : $state}]
     tally state_cells $kind $usage 1
     tally state_area $kind $usage $area
     tally region_state_cells $region $usage 1
@@ -503,7 +547,15 @@ foreach inst $spare_insts {
         set net [$iterm getNet]
         switch [$iterm getIoType] {
             INPUT {
-                if {[[$iterm getMTerm] getName] eq $listed_pin} {
+                set pin_name [[$iterm getMTerm] getName]
+                if {$expected ne "" && [dict exists $expected pin_nets $pin_name]} {
+                    set wanted [dict get $expected pin_nets $pin_name]
+                    dict unset expected pins $pin_name
+                    if {$net ne $wanted} {
+                        lappend failures "input [pin_name $iterm] is on [net_label $net], patch list line\
+                            [dict get $expected line] puts it on net [display [$wanted getName]]"
+                    }
+                } elseif {[[$iterm getMTerm] getName] eq $listed_pin} {
                     set listed_seen 1
                     if {$net ne [dict get $expected input_net]} {
                         lappend failures "input [pin_name $iterm] is on [net_label $net], patch list line\
@@ -525,7 +577,10 @@ foreach inst $spare_insts {
             }
         }
     }
-    if {$expected ne "" && !$listed_seen} {
+    if {$expected ne "" && [dict exists $expected pins] && [dict size [dict get $expected pins]]} {
+        lappend failures "patch list line [dict get $expected line] names input\
+            [join [dict keys [dict get $expected pins]] {, }] of [display $name], which it lacks"
+    } elseif {$expected ne "" && ![dict exists $expected pins] && !$listed_seen} {
         lappend failures "patch list line [dict get $expected line] names input $listed_pin of\
             [display $name], which it lacks"
     }
@@ -604,11 +659,14 @@ dict for {targets limit} $limits {
 # Report
 set um2 [expr {double($dbu) * $dbu}]
 set used [expr {$cell_area + $other_area}]
-set used_count [expr {[value_of use_cells buffer] + [value_of use_cells pair] + [value_of use_cells load]}]
-set used_area [expr {[value_of use_area buffer] + [value_of use_area pair] + [value_of use_area load]}]
+set used_count [expr {[value_of use_cells buffer] + [value_of use_cells pair] + [value_of use_cells load] +
+    [value_of use_cells logic]}]
+set used_area [expr {[value_of use_area buffer] + [value_of use_area pair] + [value_of use_area load] +
+    [value_of use_area logic]}]
 set free_count [value_of use_cells free]
 set free_area [value_of use_area free]
-set row_count [expr {[dict get $use_rows buffer] + [dict get $use_rows pair] + [dict get $use_rows load]}]
+set row_count [expr {[dict get $use_rows buffer] + [dict get $use_rows pair] + [dict get $use_rows load] +
+    [dict get $use_rows logic]}]
 set lines {}
 set title "Spare cells of [$block getName]"
 lappend lines $title [string repeat = [string length $title]] ""
@@ -618,9 +676,9 @@ lappend lines [format "The final layout (%s) holds %d spare cells in %d logic an
 if {$patch_file eq ""} {
     lappend lines "No patch list is given, so every spare must be free." ""
 } else {
-    lappend lines [format "The patch list (%s) uses %d of them in %d rows: %d buffers, %d pairs and %d loads." \
-        $patch_file $used_count $row_count [dict get $use_rows buffer] [dict get $use_rows pair] \
-        [dict get $use_rows load]] ""
+    lappend lines [format "The patch list (%s) uses %d of them in %d rows: %d buffers, %d pairs, %d loads and\
+        %d logic cells." $patch_file $used_count $row_count [dict get $use_rows buffer] [dict get $use_rows pair] \
+        [dict get $use_rows load] [dict get $use_rows logic]] ""
 }
 
 lappend lines "Inventory" "---------" ""
@@ -649,20 +707,22 @@ foreach region $region_names {
 lappend lines ""
 if {$used_count} {
     lappend lines ".. list-table:: Spares used by the patch, by kind" "   :header-rows: 1" "" \
-        "   * - Kind" "     - Buffers" "     - In pairs" "     - Loads" "     - Cells" "     - Area (um2)"
+        "   * - Kind" "     - Buffers" "     - In pairs" "     - Loads" "     - Logic" "     - Cells" \
+        "     - Area (um2)"
     foreach kind [lsort [dict keys $kind_use_cells]] {
         if {[value_of state_cells $kind used]} {
             lappend lines "   * - $kind" "     - [value_of kind_use_cells $kind buffer]" \
                 "     - [value_of kind_use_cells $kind pair]" "     - [value_of kind_use_cells $kind load]" \
-                "     - [value_of state_cells $kind used]" \
+                "     - [value_of kind_use_cells $kind logic]" "     - [value_of state_cells $kind used]" \
                 [format "     - %.3f" [expr {[value_of state_area $kind used] / $um2}]]
         }
     }
     lappend lines "   * - all" "     - [value_of use_cells buffer]" "     - [value_of use_cells pair]" \
-        "     - [value_of use_cells load]" "     - $used_count" [format "     - %.3f" [expr {$used_area / $um2}]] ""
+        "     - [value_of use_cells load]" "     - [value_of use_cells logic]" "     - $used_count" \
+        [format "     - %.3f" [expr {$used_area / $um2}]] ""
     lappend lines ".. list-table:: Spares used by the patch, by use" "   :header-rows: 1" "" \
         "   * - Use" "     - Rows" "     - Cells" "     - Area (um2)"
-    foreach use {buffer pair load} {
+    foreach use {buffer pair load logic} {
         lappend lines "   * - $use" "     - [dict get $use_rows $use]" "     - [value_of use_cells $use]" \
             [format "     - %.3f" [expr {[value_of use_area $use] / $um2}]]
     }
@@ -739,9 +799,9 @@ puts [format "spare_report: %d spare cells in %d logic and %d timing groups, %.3
     [expr {100 * $spare_area / $cell_area}]]
 puts [format "spare_report: core utilization %.2f%% with the spares, %.2f%% without" \
     [expr {100 * $used / $core_area}] [expr {100 * ($used - $spare_area) / $core_area}]]
-puts [format "spare_report: %d spares used by the patch (%d as buffers, %d in pairs, %d as loads,\
+puts [format "spare_report: %d spares used by the patch (%d as buffers, %d in pairs, %d as loads, %d as logic,\
     %.3f um2), %d free (%.3f um2)" $used_count [value_of use_cells buffer] [value_of use_cells pair] \
-    [value_of use_cells load] [expr {$used_area / $um2}] $free_count [expr {$free_area / $um2}]]
+    [value_of use_cells load] [value_of use_cells logic] [expr {$used_area / $um2}] $free_count [expr {$free_area / $um2}]]
 foreach targets {registers ports} {
     if {[dict exists $distances $targets "logic group"]} {
         set sorted [dict get $distances $targets "logic group"]
