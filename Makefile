@@ -186,7 +186,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 eco: final
 	$(call stage,eco,$(ECO_RESULTS)/6_final.gds,$(RESULTS)/final.inputs.sha256 $(ROOT)/flow/scripts/eco.tcl \
 		$(addprefix $(FLOW_SCRIPTS)/,modes.tcl undriven_sdc.tcl merge_gds.py),$(FLOW_SETTINGS))
-	$(PYTHON) $(ROOT)/flow/scripts/power_sources.py $(FINAL_RESULTS)/6_final.def $(FLOW_DIR)/power_sources.toml
+	$(PYTHON) $(ROOT)/flow/scripts/power_sources.py $(ECO_RESULTS)/6_final.def $(FLOW_DIR)/power_sources.toml
 	@cmp -s $(FLOW_DIR)/power_sources.toml $(ROOT)/signoff/power_sources.toml || \
 		echo "note: signoff/power_sources.toml differs from the routed layout's; copy $(FLOW_DIR)/power_sources.toml over it"
 
@@ -196,12 +196,59 @@ do-eco:
 	$(ECO_ORFS) do-6_final.sdc do-6_report
 	$(call merge_gds,eco)
 
+# Metal-only ECO on the released layout: lane error flags
+# The released RTL, model and bench stay as they are. The ECO's change to
+# them is a set of patches in eco/, applied to a copy with its own design
+# description, which its sign-off configuration and its synthesis read.
+ECO_PATCHES := $(ROOT)/eco/rtl.patch $(wildcard $(ROOT)/eco/bench.patch)
+ECO_BENCH_RUNS := $(wildcard $(ROOT)/eco/bench_runs.txt)
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_DESIGN_JSON := $(ECO_SOURCE)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+.PHONY: eco-source eco-synth
+
+eco-source:
+	$(PYTHON) $(ROOT)/eco/make_source.py --root $(ROOT) --out $(ECO_SOURCE) \
+		$(if $(ECO_BENCH_RUNS),--bench-runs $(ECO_BENCH_RUNS)) $(ECO_PATCHES)
+
+# Synthesis of the patched RTL, with the released design's settings, for
+# the equivalence proofs of the ECO's netlist
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+		NETLIST=$(ECO_SYNTH_DIR)/sarawak_tam.v
+
+# The ECO itself: the flags' logic wired from spares on release 1.5's final
+# database, as the flow variant flags with its own final report, DEF,
+# netlist and GDS
+LANE_FLAGS_VARIANT := flags
+LANE_FLAGS_RESULTS := $(FLOW_DIR)/results/asap7/sarawak_tam/$(LANE_FLAGS_VARIANT)
+LANE_FLAGS_ORFS = $(ORFS) FLOW_VARIANT=$(LANE_FLAGS_VARIANT)
+# Hold margin of the new paths: the lead of the flow's hold estimate over
+# sign-off's, 6.6 ps at FF on run R's layout (make hold-margin)
+LANE_FLAGS_HOLD_MARGIN := 6.6
+LANE_FLAGS_SCRIPTS := $(ROOT)/eco/lane_flags.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/undriven_sdc.tcl \
+	$(FLOW_SCRIPTS)/merge_gds.py
+.PHONY: lane-flags do-lane-flags
+
+lane-flags: eco
+	$(call stage,lane-flags,$(LANE_FLAGS_RESULTS)/6_final.gds,$(ECO_RESULTS)/eco.inputs.sha256 $(LANE_FLAGS_SCRIPTS),$(FLOW_SETTINGS) $(LANE_FLAGS_HOLD_MARGIN))
+
+do-lane-flags:
+	rm -rf $(LANE_FLAGS_RESULTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/eco/lane_flags.tcl RUN_LOG_NAME_STEM=8_lane_flags \
+		LANE_FLAGS_RESULTS_DIR=$(LANE_FLAGS_RESULTS) LANE_FLAGS_HOLD_MARGIN=$(LANE_FLAGS_HOLD_MARGIN)
+	$(LANE_FLAGS_ORFS) do-6_final.sdc do-6_report
+	$(call merge_gds,$(LANE_FLAGS_VARIANT))
+
 # The final layout, which the reports, the own checks, the hand-off views and
-# sign-off read
-FINAL_VARIANT := eco
-FINAL_RESULTS := $(ECO_RESULTS)
-FINAL_ORFS = $(ECO_ORFS)
-FINAL_STAGE := eco
+# the ECO's sign-off read: release 1.6's, the lane-flag ECO on release 1.5's
+# layout. Release 1.5's own sign-off reads the ECO variant.
+FINAL_VARIANT := $(LANE_FLAGS_VARIANT)
+FINAL_RESULTS := $(LANE_FLAGS_RESULTS)
+FINAL_ORFS = $(LANE_FLAGS_ORFS)
+FINAL_STAGE := lane-flags
+
 
 # Clock insertion and skew per domain and crossing, from a session for each
 # mode and corner, and the share of SLVT cells. Each fails when a target is
@@ -313,12 +360,13 @@ scan-hops:
 # free, their distance from registers and ports, and their places against the
 # placed design. The spares that the patch list SPARE_PATCH names must be
 # wired as it says, and every other one must be tied and open. An empty
-# SPARE_PATCH names no spare. SPARE_REGISTER_DISTANCE and SPARE_PORT_DISTANCE
+# SPARE_PATCH names no spare. The final layout's list is the lane-flag
+# ECO's. SPARE_REGISTER_DISTANCE and SPARE_PORT_DISTANCE
 # (um) bound the distance to the nearest logic group, as the layout notes
 # derive them.
 SPARE_PLACED_ODB ?= $(RESULTS)/4_cts.odb
 SPARE_FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
-SPARE_PATCH ?=
+SPARE_PATCH ?= $(LANE_FLAGS_RESULTS)/lane_flags_patch.tsv
 SPARE_REGISTER_DISTANCE ?= 20
 SPARE_PORT_DISTANCE ?= 32
 SPARE_REPORT_DIR := $(BUILD)/spare_report
@@ -365,22 +413,35 @@ input-hold:
 # check of the placed design and the project's own checks; make signoff runs
 # the whole sign-off on the final layout after the same own checks.
 SIGNOFF_CONFIG := signoff/sarawak_tam.toml
+ECO_SIGNOFF_CONFIG := signoff/sarawak_tam_eco.toml
 SIGNOFF_CORES := 8
-.PHONY: ci ci-function ci-early ci-rebuilt own-checks signoff
+.PHONY: ci ci-function ci-function-eco ci-early ci-early-eco ci-rebuilt own-checks signoff
 
-ci: ci-function $(FINAL_STAGE) flow-check equivalence ci-early own-checks ci-rebuilt
+ci: ci-function ci-function-eco $(FINAL_STAGE) flow-check equivalence equivalence-eco ci-early ci-early-eco \
+	own-checks ci-rebuilt
 
 ci-function:
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
 		--out build/signoff/ci_function
 
-# The committed hand-off views against the ones that the own checks just built
+ci-function-eco: eco-source
+	cd $(ROOT) && signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+		--out build/signoff/ci_function_eco
+
+# The committed hand-off views, which are the ECO's, against the ones that
+# the own checks just built, and the power sources of both layouts
 ci-rebuilt: own-checks
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only rebuilt --out build/signoff/ci_rebuilt
+	cd $(ROOT) && signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only rebuilt --out build/signoff/ci_rebuilt_eco
 
 ci-early: place
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb.def \
 		--out build/signoff/ci_early
+
+# The ECO moves no cell, so its early check reads its final layout.
+ci-early-eco: eco-source $(FINAL_STAGE)
+	cd $(ROOT) && signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(LANE_FLAGS_RESULTS)/6_final.def \
+		--out build/signoff/ci_early_eco
 
 own-checks: $(FINAL_STAGE)
 	$(MAKE) --no-print-directory check-floorplan
@@ -401,18 +462,24 @@ own-checks: $(FINAL_STAGE)
 # moves the recorded figures.
 SIGNOFF_ARGS ?=
 
-signoff: own-checks
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/sarawak_tam
+# Both layouts are signed off: release 1.5's and the ECO's. The second runs
+# even when the first fails.
+signoff: own-checks eco-synth
+	cd $(ROOT) && status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/sarawak_tam || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/sarawak_tam_eco || status=1; \
+	exit $$status
 
 # Checks after the flow
 include $(TOOLS_DIR)/equivalence.mk
 
 .PHONY: equivalence flow-check
 
-# Equivalence of the flow's last netlist with the RTL. The newest of these
-# files is the last stage's: the ECO's netlist, the final one, or the routed
-# or placed database, from which the flow writes a netlist first.
-EQ_CANDIDATES = $(FINAL_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v $(RESULTS)/6_final.v $(RESULTS)/5_route.odb $(RESULTS)/3_place.odb
+# Equivalence of release 1.5's flow's last netlist with the released RTL.
+# The newest of these files is the last stage's: the ECO stage's netlist,
+# the final one, or the routed or placed database, from which the flow
+# writes a netlist first. The lane-flag ECO's netlist is proved apart.
+EQ_CANDIDATES = $(ECO_RESULTS)/6_final.v $(RESULTS)/6_final.v $(RESULTS)/5_route.odb $(RESULTS)/3_place.odb
 
 equivalence: synth
 	@netlist=$$(ls -t $(EQ_CANDIDATES) 2>/dev/null | head -n 1); \
@@ -420,6 +487,18 @@ equivalence: synth
 	if [[ $$netlist == *.odb ]]; then $(ORFS) $$(basename $$netlist).v || exit 1; netlist=$$netlist.v; fi; \
 	echo "equivalence: $$netlist against the RTL"; \
 	$(call EQ_PROVE,$$netlist,$(BUILD)/equivalence)
+
+# Equivalence of the lane-flag ECO's netlist, written from its routed
+# database, with the patched RTL, with the patched synthesis's inner stages
+# as hints
+.PHONY: equivalence-eco equivalence-netlist
+equivalence-eco: eco-synth $(FINAL_STAGE)
+	$(MAKE) --no-print-directory equivalence-netlist DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+		EQ_NETLIST=$(LANE_FLAGS_RESULTS)/6_final.v EQ_OUT=$(BUILD)/equivalence_eco
+
+equivalence-netlist:
+	@echo "equivalence: $(EQ_NETLIST) against $(DESIGN_JSON)'s RTL"
+	$(call EQ_PROVE,$(EQ_NETLIST),$(EQ_OUT))
 
 # Gate on the reports of the last stage that the flow has built
 flow-check:
@@ -660,48 +739,3 @@ handoff-check:
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check_timing,$(mode),$(corner))))
 	@if [ -s $(HANDOFF_FAILED) ]; then echo "handoff-check: failed: $$(paste -sd, $(HANDOFF_FAILED))"; exit 1; fi
 	@echo "handoff-check: every hand-off view agrees with the final layout"
-
-# Metal-only ECO on the released layout: lane error flags
-# The released RTL, model and bench stay as they are. The ECO's change to
-# them is a set of patches in eco/, applied to a copy with its own design
-# description, which its sign-off configuration and its synthesis read.
-ECO_PATCHES := $(ROOT)/eco/rtl.patch $(wildcard $(ROOT)/eco/bench.patch)
-ECO_BENCH_RUNS := $(wildcard $(ROOT)/eco/bench_runs.txt)
-ECO_DIR := $(BUILD)/eco
-ECO_SOURCE := $(ECO_DIR)/source
-ECO_DESIGN_JSON := $(ECO_SOURCE)/design.json
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-.PHONY: eco-source eco-synth
-
-eco-source:
-	$(PYTHON) $(ROOT)/eco/make_source.py --root $(ROOT) --out $(ECO_SOURCE) \
-		$(if $(ECO_BENCH_RUNS),--bench-runs $(ECO_BENCH_RUNS)) $(ECO_PATCHES)
-
-# Synthesis of the patched RTL, with the released design's settings, for
-# the equivalence proofs of the ECO's netlist
-eco-synth: eco-source
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-		NETLIST=$(ECO_SYNTH_DIR)/sarawak_tam.v
-
-# The ECO itself: the flags' logic wired from spares on release 1.5's final
-# database, as the flow variant flags with its own final report, DEF,
-# netlist and GDS
-LANE_FLAGS_VARIANT := flags
-LANE_FLAGS_RESULTS := $(FLOW_DIR)/results/asap7/sarawak_tam/$(LANE_FLAGS_VARIANT)
-LANE_FLAGS_ORFS = $(ORFS) FLOW_VARIANT=$(LANE_FLAGS_VARIANT)
-# Hold margin of the new paths: the lead of the flow's hold estimate over
-# sign-off's, 6.6 ps at FF on run R's layout (make hold-margin)
-LANE_FLAGS_HOLD_MARGIN := 6.6
-LANE_FLAGS_SCRIPTS := $(ROOT)/eco/lane_flags.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/undriven_sdc.tcl \
-	$(FLOW_SCRIPTS)/merge_gds.py
-.PHONY: lane-flags do-lane-flags
-
-lane-flags: eco
-	$(call stage,lane-flags,$(LANE_FLAGS_RESULTS)/6_final.gds,$(ECO_RESULTS)/eco.inputs.sha256 $(LANE_FLAGS_SCRIPTS),$(FLOW_SETTINGS) $(LANE_FLAGS_HOLD_MARGIN))
-
-do-lane-flags:
-	rm -rf $(LANE_FLAGS_RESULTS)
-	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/eco/lane_flags.tcl RUN_LOG_NAME_STEM=8_lane_flags \
-		LANE_FLAGS_RESULTS_DIR=$(LANE_FLAGS_RESULTS) LANE_FLAGS_HOLD_MARGIN=$(LANE_FLAGS_HOLD_MARGIN)
-	$(LANE_FLAGS_ORFS) do-6_final.sdc do-6_report
-	$(call merge_gds,$(LANE_FLAGS_VARIANT))

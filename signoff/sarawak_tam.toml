@@ -99,20 +99,5 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 committed = "signoff/power_sources.toml"
 built = "$build/flow/power_sources.toml"
 
-# Hand-off views kept in the repository, and the manifest of those kept out
-# of it, against the ones that make handoff builds from the final layout
-[[rebuilt]]
-committed = "handoff/sarawak_tam.lef"
-built = "$build/handoff/sarawak_tam.lef"
-
-[[rebuilt]]
-committed = "handoff/sarawak_tam_*.lib"
-built = "$build/handoff/sarawak_tam_*.lib"
-
-[[rebuilt]]
-committed = "handoff/sarawak_tam_*.sdc"
-built = "$build/handoff/sarawak_tam_*.sdc"
-
-[[rebuilt]]
-committed = "handoff/sarawak_tam_manifest.tsv"
-built = "$build/handoff/sarawak_tam_manifest.tsv"
+# The hand-off views in the repository are release 1.6's, from the ECO's
+# layout, so its own configuration compares them.

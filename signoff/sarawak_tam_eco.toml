@@ -105,7 +105,7 @@ committed = "signoff/power_sources.toml"
 built = "$build/flow/power_sources.toml"
 
 # Hand-off views kept in the repository, and the manifest of those kept out
-# of it, against the ones that make handoff builds from the final layout
+# of it, against the ones that make handoff builds from the ECO's layout
 [[rebuilt]]
 committed = "handoff/sarawak_tam.lef"
 built = "$build/handoff/sarawak_tam.lef"
@@ -121,3 +121,10 @@ built = "$build/handoff/sarawak_tam_*.sdc"
 [[rebuilt]]
 committed = "handoff/sarawak_tam_manifest.tsv"
 built = "$build/handoff/sarawak_tam_manifest.tsv"
+
+# The ECO's own targets
+# Power within 0.5 mW of release 1.5's signed-off 240.94 mW (run R)
+[[goal]]
+figure = "power_mw"
+min = 240.44
+max = 241.44
