@@ -508,6 +508,8 @@ flow-check:
 # Placement picture of the final layout with every macro labelled by unit,
 # and a small copy for the README
 PLACE_PICTURE_DEF ?= $(FINAL_RESULTS)/6_final.def
+# Spares of the lane-flag ECO's patch list are drawn as used.
+PLACE_PICTURE_USED ?= $(SPARE_PATCH)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LEFS = $(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p'
 .PHONY: picture-place
@@ -516,7 +518,8 @@ picture-place:
 	@mkdir -p $(REPORTS)
 	lefs=$$($(PICTURE_LEFS)) && \
 	$(KLAYOUT_PYTHON) $(ROOT)/flow/scripts/place_picture.py $(PLACE_PICTURE_DEF) --lef $$lefs \
-		--png $(REPORTS)/6_final_place.png --small-png $(REPORTS)/6_final_place_small.png
+		--png $(REPORTS)/6_final_place.png --small-png $(REPORTS)/6_final_place_small.png \
+		$(if $(PLACE_PICTURE_USED),--used $(PLACE_PICTURE_USED))
 
 # Clock results for the chip team
 # clock-table keeps the clock report's table in doc/, with the run that built

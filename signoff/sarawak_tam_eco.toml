@@ -17,8 +17,12 @@ gds = "$build/flow/results/asap7/sarawak_tam/flags/6_final.gds"
 # since sign-off's reader takes no database of a newer schema.
 [frozen]
 start = "$build/flow/results/asap7/sarawak_tam/eco/6_final.def"
-keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline"]
-reason = "the lane flags are wired from spare cells of the released base layers, so no cell, place, pin or outline may change"
+keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+# The six spare flops of the flags are the clock tree's only new sinks,
+# each on the ungated clk_fast leaf nearest to it (eco/lane_flags.tcl).
+except = ["spare_l031_dffhqnx1_0", "spare_l051_dffhqnx1_0", "spare_l067_dffhqnx1_0", "spare_l069_dffhqnx1_0",
+    "spare_l085_dffhqnx1_0", "spare_l094_dffhqnx1_0"]
+reason = "the lane flags are wired from spare cells of the released base layers, so no cell, place, pin or outline may change, and the clock tree changes only by the flags' six spare flops, which leave their tie cells for clk_fast leaves"
 
 [[mode]]
 name = "func"

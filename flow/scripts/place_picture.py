@@ -29,7 +29,7 @@ SPARE_GROWTH_UM = 0.5
 
 # Layers and their colours, drawn bottom to top. The labels' frame makes them
 # bold in the large picture only, because at 300 px it blurs them.
-DIE, CELLS, SPARES, MACROS, LABELS, NAMES = range(6)
+DIE, CELLS, SPARES, MACROS, LABELS, NAMES, USED = range(7)
 STYLE = {
     DIE: dict(fill=0xFFFFFF, frame=0x202020, dither=1, width=2),
     CELLS: dict(fill=0xB4CCE4, frame=0xB4CCE4, dither=0, width=0),
@@ -37,7 +37,12 @@ STYLE = {
     MACROS: dict(fill=0xFFF8EC, frame=0xB01818, dither=0, width=2),
     LABELS: dict(fill=0xB01818, frame=0xB01818, dither=0, width=1),
     NAMES: dict(fill=0x202020, frame=0x202020, dither=0, width=0),
+    USED: dict(fill=0x008030, frame=0x008030, dither=0, width=0),
 }
+
+# Spares that a patch list wires are drawn larger still, in green, over the
+# rest
+USED_GROWTH_UM = 1.5
 SMALL_STYLE = {**STYLE, LABELS: dict(STYLE[LABELS], width=0)}
 
 GENERATOR = "flow/scripts/place_picture.py"
@@ -229,13 +234,41 @@ def label_macros(macros, shapes_label, shapes_name, dbu):
         label_macro(shapes_label, shapes_name, box, label, unit, label_height, name_height, dbu)
 
 
-def build_layout(units, die, components, lefs, unit_names):
+def read_used(path):
+    """Spares that a patch list names, from its column 'spare'"""
+    header = None
+    used = set()
+    with open_text(path) as listing:
+        for line in listing:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if header is None:
+                header = fields
+                if "spare" not in header:
+                    fail(f"{path} has no column spare")
+                continue
+            used.add(fields[header.index("spare")])
+    if not used:
+        fail(f"{path} names no spare")
+    return used
+
+
+def build_layout(units, die, components, lefs, unit_names, used=frozenset()):
     layout, shapes = new_layout(units, STYLE)
     shapes[DIE].insert(die)
     macros, spares, cells = cell_boxes(units, components, lefs)
     growth = round(SPARE_GROWTH_UM * units)
-    for _, box in spares:
-        shapes[SPARES].insert(box.enlarged(growth, growth))
+    used_growth = round(USED_GROWTH_UM * units)
+    drawn = set()
+    for name, box in spares:
+        if name in used:
+            shapes[USED].insert(box.enlarged(used_growth, used_growth))
+            drawn.add(name)
+        else:
+            shapes[SPARES].insert(box.enlarged(growth, growth))
+    if used - drawn:
+        fail(f"{len(used - drawn)} spares of the patch list are not in the DEF, such as {sorted(used - drawn)[0]}")
     for _, box in cells:
         shapes[CELLS].insert(box)
     for _, box in macros:
@@ -290,17 +323,19 @@ def main():
     parser.add_argument("--width", type=int, default=600)
     parser.add_argument("--small-png", help="small copy, with the short labels only")
     parser.add_argument("--small-width", type=int, default=300)
+    parser.add_argument("--used", help="patch list whose spares are drawn as used")
     args = parser.parse_args()
 
     lefs = read_lef_sizes(args.lef)
     units, die, components = read_def(args.def_file)
+    used = read_used(args.used) if args.used else frozenset()
 
-    layout, macro_count, cell_count = build_layout(units, die, components, lefs, True)
+    layout, macro_count, cell_count = build_layout(units, die, components, lefs, True, used)
     save_picture(layout, die_view(die), args.png, args.width, STYLE, GENERATOR)
     print(f"place_picture: {args.png}, {macro_count} macros and {cell_count} standard cells")
 
     if args.small_png:
-        layout, _, _ = build_layout(units, die, components, lefs, False)
+        layout, _, _ = build_layout(units, die, components, lefs, False, used)
         save_picture(layout, die_view(die), args.small_png, args.small_width, SMALL_STYLE, GENERATOR)
         print(f"place_picture: {args.small_png}")
 
