@@ -34,6 +34,20 @@ EQ_DROP_PORTS = PORTS='$(EQ_REMOVED_PORTS)' perl -ne \
 	s{^(\s*)output(\s*\[[^\]]*\])?\s+(\S+);}{$$drop{$$3} ? "$$1wire" . ($$2 // "") . " $$3;" : $$&}e; \
 	print'
 
+# Registers of the netlist renamed to the RTL's, from a map of netlist
+# instance and RTL register (EQ_REGISTER_MAP), so that eqcheck pairs them by
+# name: an ECO's spare flops, which keep their spare names in the layout.
+# gatesyn names a register's flop after it with the suffix $_DFF_P_.
+EQ_REGISTER_MAP ?=
+EQ_RENAME_REGISTERS = MAP=$(EQ_REGISTER_MAP) perl -i -ne \
+	'BEGIN { open(my $$map, "<", $$ENV{MAP}) or die "no register map $$ENV{MAP}\n"; \
+		while (<$$map>) { next if /^\#/ || !/\S/; my ($$from, $$to) = split; $$rename{$$from} = $$to; } } \
+	if (/^(\s*\S+\s+)(\S+)(\s*\(.*)$$/s && exists $$rename{$$2}) { \
+		$$_ = "$$1\\$$rename{$$2}\$$_DFF_P_ $$3"; $$done{$$2} = 1; } \
+	print; \
+	END { my @missing = grep { !$$done{$$_} } sort keys %rename; \
+		die "register map: no instance @missing in the netlist\n" if @missing; }'
+
 # Proof of netlist $(1) in folder $(2)
 # eqcheck refuses a path through a link and inputs in the folder it runs in,
 # so it runs in the real folder with its inputs in in/. Exit 2 (no answer
@@ -47,6 +61,7 @@ source $(SYNTH_SETTINGS); \
 $(EQ_REF) $$(printf -- '--lib %s ' $$SLOW_LIB_FILES) -o $$dir/in/ref.v --findings $$dir/in/ref.findings \
 	$(RTL_FILES) > $$dir/ref.log 2>&1 || { tail -n 20 $$dir/ref.log; exit 1; }; \
 $(EQ_DROP_PORTS) $$(realpath $(1)) > $$dir/in/net.v; \
+$(if $(EQ_REGISTER_MAP),$(EQ_RENAME_REGISTERS) $$dir/in/net.v;) \
 libraries=$$(printf "'%s', " $$(realpath $$SLOW_LIB_FILES)); \
 clocks=$$(printf "'%s', " $(EQ_CLOCKS)); \
 sed -e "s|@TOP@|$(EQ_TOP)|" -e "s|@LIBERTY@|$${libraries%, }|" -e "s|@CLOCKS@|$${clocks%, }|" \
