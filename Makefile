@@ -490,11 +490,13 @@ equivalence: synth
 
 # Equivalence of the lane-flag ECO's netlist, written from its routed
 # database, with the patched RTL, with the patched synthesis's inner stages
-# as hints
+# as hints. The ECO writes which spare flop holds which lane's flag, and the
+# proof pairs them by that map.
 .PHONY: equivalence-eco equivalence-netlist
 equivalence-eco: eco-synth $(FINAL_STAGE)
 	$(MAKE) --no-print-directory equivalence-netlist DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-		EQ_NETLIST=$(LANE_FLAGS_RESULTS)/6_final.v EQ_OUT=$(BUILD)/equivalence_eco
+		EQ_NETLIST=$(LANE_FLAGS_RESULTS)/6_final.v EQ_OUT=$(BUILD)/equivalence_eco \
+		EQ_REGISTER_MAP=$(LANE_FLAGS_RESULTS)/lane_flags_registers.tsv
 
 equivalence-netlist:
 	@echo "equivalence: $(EQ_NETLIST) against $(DESIGN_JSON)'s RTL"

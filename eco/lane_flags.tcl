@@ -695,6 +695,15 @@ foreach row $rows {
 }
 close $channel
 
+# Each spare flop and the RTL register of its flag, for the equivalence
+# proof of the ECO's netlist against the patched RTL
+set channel [open $out_dir/lane_flags_registers.tsv w]
+puts $channel "# Spare flop of each lane flag and its register in the patched RTL. Written by eco/lane_flags.tcl."
+foreach {lane name} $flops {
+    puts $channel "[display [dict get $chosen $name]]\tu_cmd_fast/lane_flags\[$lane\]"
+}
+close $channel
+
 set channel [open $out_dir/lane_flags_slack.tsv w]
 puts $channel "# Slack (ps) at the new paths' endpoints, from the ECO's own extraction. Written by eco/lane_flags.tcl."
 puts $channel [join {mode scene endpoint check slack_ps} \t]
