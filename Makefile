@@ -323,7 +323,7 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 # The project's own simulations
-.PHONY: divider-sim xcheck scan-sim saturation-sim repeat-proof
+.PHONY: divider-sim xcheck scan-sim capture-sim saturation-sim repeat-proof
 divider-sim:
 	SIMULATOR="$(SIMULATOR)" sh $(ROOT)/tests/divider/run.sh
 
@@ -339,6 +339,14 @@ xcheck:
 SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 scan-sim:
 	FLOW_HOME=$(FLOW_HOME) SIMULATOR="$(SIMULATOR)" CELL_MODELS="$(CELL_MODELS)" bash $(ROOT)/tests/scan/run.sh $(SCAN_NETLIST) $(RESULTS)/scan_chains.tsv
+
+# Scan capture of the status word with the lane-flag flops unknown.
+# CAPTURE_ARGS=+take_flags lets the flags past test_mode, and the run must fail.
+CAPTURE_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+CAPTURE_ARGS ?=
+capture-sim:
+	FLOW_HOME=$(FLOW_HOME) SIMULATOR="$(SIMULATOR) $(BENCH_SIM_ARGS)" CELL_MODELS="$(CELL_MODELS)" \
+		bash $(ROOT)/tests/capture/run.sh $(CAPTURE_NETLIST) $(RESULTS)/scan_chains.tsv $(CAPTURE_ARGS)
 
 # Scan hops of the final layout: the cells on each link, its clock leaves
 # and their hold loss in mode shift at the fast corner
@@ -451,6 +459,7 @@ own-checks: $(FINAL_STAGE)
 	$(MAKE) --no-print-directory repeat-proof
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory capture-sim
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory vt-report
 	$(MAKE) --no-print-directory spare-report
