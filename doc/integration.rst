@@ -6,15 +6,21 @@ per switching section. Ports and packets are in the interface specification,
 behaviour in the Sarawak-TAM specification. Figures come from run R of the run
 table, the clean-clone sign-off of release 1.5's final layout, unless a line
 names another run. Releases 1.3 and 1.4 share one layout, whose figures are in
-run records 012 and 013.
+run records 012 and 013. Release 1.6's figures come from run S.
 
-Release 1.5 is the signed-off release, and the main branch holds it with its
-hand-off views in ``handoff/``. A clone of the repository carries no tags, so
-every release is named here by its commit: release 1.5 is commit
-``e182816``, and the earlier ones are 1.4 (``d42fced``), 1.3 (``dc6578a``),
-1.2 (``b1f3021``), 1.1 (``2bde84c``) and 1.0 (``f7a3dda``). A top that
-checks out one of those commits gets that release's views and notes. The
-outline and the pins are the same in releases 1.0 to 1.5.
+Release 1.6 is release 1.5 with one sticky error flag per tap lane in the
+status word (interface specification, Status word), made after the masks as
+a metal-only change from the spare cells of release 1.5's base layers (see
+Spare cells and metal-only changes). Its layout keeps every cell, place, pin
+and the outline of release 1.5, so a top that has placed release 1.5 takes
+release 1.6's GDS, netlist, parasitics and timing views in its place and
+changes nothing else. The main branch holds release 1.6 with its hand-off
+views in ``handoff/``. A clone of the repository carries no tags, so every
+release is named here by its commit: release 1.5 is commit ``e182816``, and
+the earlier ones are 1.4 (``d42fced``), 1.3 (``dc6578a``), 1.2
+(``b1f3021``), 1.1 (``2bde84c``) and 1.0 (``f7a3dda``). A top that checks
+out one of those commits gets that release's views and notes. The outline
+and the pins are the same in releases 1.0 to 1.6.
 
 Outline and pins
 ----------------
@@ -198,6 +204,14 @@ SDFH has only QN), so a chain of odd length inverts its data. The scan inputs
 and outputs have a 2 ns budget against scan_clk. In mode func ``test_mode``,
 ``scan_en``, ``scan_clk`` and ``scan_in`` must be held low.
 
+Release 1.6 changes the netlist, so the top must generate its test patterns
+again from release 1.6's netlist. The chains are release 1.5's, flop for flop.
+The 94 spare cells that the lane flags use are on no chain and are not tested
+by scan, and neither are the six inverters of the status bits' count term
+that the change leaves without a load (run record 016 lists them). In scan
+capture the flags are blocked from the result register, so the capture sees
+release 1.5's logic there (``make capture-sim``).
+
 Changing test_mode
 ~~~~~~~~~~~~~~~~~~
 
@@ -315,12 +329,22 @@ stays:
 4. Sign off with the release's limits, with a frozen check in sign-off's
    configuration whose start is the release's final database, keeping the
    base layers, ports, pins, their order and the outline (and the logic, for
-   a timing change), and prove the changed netlist equal to the release's.
-   Release 1.5's configuration has no frozen check, since its layout is new.
+   a timing change), and prove the changed netlist equal to the release's,
+   or for a functional change to the patched RTL. Release 1.5's
+   configuration has no frozen check, since its layout was new, and release
+   1.6's (``signoff/sarawak_tam_eco.toml``) keeps the clock tree too, with the
+   flags' six flops as its only new sinks.
 
 Release 1.3 was such a change: its hold patch used 115 spares to delay 94
-inputs (run record 012). Release 1.5's inputs meet hold without it, so every
-spare of its layout is free, which ``make spare-report`` checks.
+inputs (run record 012). Release 1.5's inputs met hold without it, so every
+spare of its layout was free. Release 1.6 is the second such change: the lane
+flags take 94 spares (37 NAND2, 22 NOR2, 12 inverters, 11 BUFx6f, 6 AO22 and
+the 6 plain flops) from 22 logic groups, and the other 2,010 spares and every
+tie cell stay as they were, which ``make spare-report`` checks against the
+ECO's patch list. No delay cell was needed. The ECO's script
+(``eco/lane_flags.tcl``) finds the nets by their logic function, the spares
+by distance and each flop's clock leaf by query, so it follows these steps on
+release 1.5's database as ``make`` rebuilds it.
 
 Known weaknesses
 ----------------
@@ -349,8 +373,10 @@ Known weaknesses
 Hand-off views
 --------------
 
-The views of the block come from the final layout (the ECO variant of the
-flow, whose DEF and GDS sign-off reads). A release holds them in
+The views of the block come from the final layout, which is the lane-flag
+ECO's from release 1.6 (the flow variant ``flags``, whose DEF and GDS the
+ECO's sign-off configuration reads), and was the flow's ECO variant in
+release 1.5. A release holds them in
 ``handoff/``, except the four that are too large for a repository, which
 ``handoff/sarawak_tam_manifest.tsv`` lists with their size and SHA-256.
 ``make handoff`` builds every view and the manifest into ``build/handoff/``
@@ -366,7 +392,8 @@ Every committed view opens with a comment that names the make target, the
 database and the flow variant it was made from. None holds a date, host,
 user or absolute path, so a rebuild of the same commit gives the same files.
 ``make handoff`` made every file in the table. The committed views and the
-sizes are from run R, release 1.5's layout.
+sizes are from run S, release 1.6's layout. Release 1.5's views are those of
+commit ``e182816``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -404,7 +431,7 @@ sizes are from run R, release 1.5's layout.
      - the built views, by ``flow/scripts/handoff_manifest.py``, which fails
        on a missing or empty view
    * - ``sarawak_tam.gds``
-     - manifest only (98.0 MB)
+     - manifest only (98.1 MB)
      - merged layout
      - a copy of the GDS that sign-off reads
    * - ``sarawak_tam.v``
@@ -416,7 +443,7 @@ sizes are from run R, release 1.5's layout.
      - simulation netlist, without fillers, decaps and taps
      - the routed database
    * - ``sarawak_tam.spef``
-     - manifest only (85.9 MB)
+     - manifest only (86.2 MB)
      - parasitics of every net
      - extraction of the routed database with the kit's rules
 
