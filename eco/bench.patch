@@ -339,7 +339,7 @@ Lane error flags in the reference model and the bench (diff -ru of edited copies
          endtask
  
          // All three resets together at the minimum, started at every cycle of a command transfer
-@@ -3013,6 +3141,231 @@
+@@ -3013,6 +3141,233 @@
              cycles(64 * 4);
          endtask
  
@@ -534,14 +534,16 @@ Lane error flags in the reference model and the bench (diff -ru of edited copies
 +                flags_expect(1'b0, '0, $sformatf("after lane %0d was cleared", l));
 +            end
 +
-+            // Every lane in the same pass
-+            x = plan_rng.below(SLOTS);
-+            for (int l = 0; l < LANES; l++) src_inject[l][x] = error_mask(1 + plan_rng.below(6));
-+            cycles(64 * 3);
-+            flags_expect(1'b0, all, "one error on every lane");
-+            flags_expect(1'b0, all, "read again without clear");
-+            flags_expect(1'b1, all, "every lane, read with clear");
-+            flags_expect(1'b0, '0, "after every lane was cleared");
++            // Every lane in the same pass, once for each bit of the pass's error count
++            for (int k = 0; k < 7; k++) begin
++                x = plan_rng.below(SLOTS);
++                for (int l = 0; l < LANES; l++) src_inject[l][x] = error_mask(1 << k);
++                cycles(64 * 3);
++                flags_expect(1'b0, all, $sformatf("%0d errors on every lane", 1 << k));
++                if (k == 0) flags_expect(1'b0, all, "read again without clear");
++                flags_expect(1'b1, all, $sformatf("%0d errors on every lane, read with clear", 1 << k));
++                flags_expect(1'b0, '0, "after every lane was cleared");
++            end
 +
 +            // COUNT_READ with clear and CHK_MODE changes leave the flags
 +            do some = LANES'(plan_rng.next()); while (some == 0 || &some);
@@ -571,7 +573,7 @@ Lane error flags in the reference model and the bench (diff -ru of edited copies
          // Counts near 2^32 - 1. The bench cannot reach the error-count macros, so this run is made
          // by the saturation simulation (tests/saturation), whose top writes a count when asked.
          bit        preload_wanted;
-@@ -3050,6 +3403,7 @@
+@@ -3050,6 +3405,7 @@
  
          // Lanes 2 and 3 share one count macro, lane 2 in the low half of each row
          task test_saturation();
@@ -579,7 +581,7 @@ Lane error flags in the reference model and the bench (diff -ru of edited copies
              int slot;
              full_traffic_setup();
              slot = 20;
-@@ -3066,13 +3420,18 @@
+@@ -3066,13 +3422,18 @@
              count_expect(2, slot, 1'b0, 32'hFFFF_FFFF, "four errors on 2^32 - 5");
              count_expect(3, slot, 1'b0, 32'hFFFF_FFFE, "four errors on 2^32 - 6");
  
@@ -599,7 +601,7 @@ Lane error flags in the reference model and the bench (diff -ru of edited copies
              end
  
              // A read with clear returns the top, and the row starts again from the clearing pass
-@@ -3202,7 +3561,7 @@
+@@ -3202,7 +3563,7 @@
              reply_status = '0;
              next_id = 0;
              replies_seen = 0;
@@ -608,7 +610,7 @@ Lane error flags in the reference model and the bench (diff -ru of edited copies
                  flag_clear_lo[f] = 0;
                  flag_clear_hi[f] = 0;
              end
-@@ -3232,7 +3591,10 @@
+@@ -3232,7 +3593,10 @@
              prbs_self_check();
              case (test_name)
                  "workload": test_workload();
@@ -620,7 +622,7 @@ Lane error flags in the reference model and the bench (diff -ru of edited copies
                  "commits": test_commits();
                  "reset_fast": test_reset_fast();
                  "reset_div2": test_reset_div2();
-@@ -3243,6 +3605,7 @@
+@@ -3243,6 +3607,7 @@
                  "corners": test_corners();
                  "random": test_random();
                  "saturation": test_saturation();
