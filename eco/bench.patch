@@ -19,9 +19,9 @@ Lane error flags in the reference model and the bench (diff -ru of edited copies
          bit [30:0] state;
      } check_row_t;
  
-+    // Status-word bit of a lane's error flag
++    // Status-word bit of a lane's error flag: 26 to 29, then 11, 12, 9, 10
 +    function automatic int lane_flag_bit(int lane);
-+        return (lane < 6) ? 26 + lane : 9 + lane - 6;
++        return (lane < 4) ? 26 + lane : (lane < 6) ? 7 + lane : 3 + lane;
 +    endfunction
 +
 +    function automatic bit [31:0] lane_flag_bits();
