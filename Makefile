@@ -330,6 +330,13 @@ divider-sim:
 saturation-sim:
 	SIMULATOR="$(SIMULATOR)" sh $(ROOT)/tests/saturation/run.sh
 
+# The same on the ECO's patched copy, where a saturated count also sets its
+# lane's error flag
+.PHONY: saturation-sim-eco
+saturation-sim-eco: eco-source
+	SIMULATOR="$(SIMULATOR)" DESIGN_JSON=$(ECO_DESIGN_JSON) SATURATION_BUILD=$(BUILD)/saturation_eco \
+		sh $(ROOT)/tests/saturation/run.sh
+
 repeat-proof:
 	sh $(ROOT)/tests/repeat_proof/run.sh
 
@@ -456,6 +463,7 @@ own-checks: $(FINAL_STAGE)
 	$(MAKE) --no-print-directory divider-sim
 	$(MAKE) --no-print-directory divider-netlist-sim
 	$(MAKE) --no-print-directory saturation-sim
+	$(MAKE) --no-print-directory saturation-sim-eco
 	$(MAKE) --no-print-directory repeat-proof
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory scan-sim

@@ -3,14 +3,15 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/saturation"
+build="${SATURATION_BUILD:-$root/build/saturation}"
 mkdir -p "$build"
 
 # The simulator comes from the tool settings (make saturation-sim)
 : "${SIMULATOR:?set by the tool settings}"
 
-# Design, bench and macro models from design.json
-python3 "$root/tests/bench_files.py" "$root" > "$build/files.f"
+# Design, bench and macro models from design.json, or from DESIGN_JSON (a
+# patched copy's)
+python3 "$root/tests/bench_files.py" "$root" ${DESIGN_JSON:-} > "$build/files.f"
 
 cd "$root"
 status=0
