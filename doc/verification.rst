@@ -245,11 +245,94 @@ argument and proof stand above. Mutant 23 sets the valid flag of a row of
 bank 7 on a clk_fast reset instead of clearing it. It survives, and why no
 run sees it has not been worked out yet.
 
+Lane error flags (release 1.6)
+------------------------------
+
+Release 1.6's change to the model and the bench is a patch
+(``eco/bench.patch``) that ``make eco-source`` applies with the RTL's patch to
+a copy of the released files, which the ECO's sign-off configuration reads.
+It was written from the specification by someone other than the RTL patch's
+author. The model keeps, for each lane, the passes that counted errors, and
+every STATUS_READ reply in every run is judged on the lane flags as well, so a
+flag set without an error pass, or missing after one, fails wherever it
+happens. The twelve released runs stay, which is the most that sign-off
+takes, and the new cases go into them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lane-flag cases
+   * - config
+     - each lane reads its own group: each lane's first error sets its flag
+       alone, every lane in one pass once for each bit of the 7-bit error
+       count, reads without clear keep and with clear clear, COUNT_READ with
+       clear and CHK_MODE changes leave the flags, and one error a lane swept
+       across the clear cycle reads as before and then stays set
+   * - reset_fast
+     - clk_fast resets at the minimum length with errors pending, each at a
+       random point of the slot cycle, and a STATUS_READ in the first ready
+       cycle shows every flag clear (design review E1). STATUS_READ while
+       clk_fast is not ready returns the flags as zero
+   * - reset_div2, reset_div4
+     - the flags stay through a reset of the divided clock alone
+   * - saturation run
+     - a saturated count still sets its lane's flag
+
+``+test=lane_flags`` runs config's flag cases from power-on alone. The bench
+and the model take another lane count from the define ``BENCH_TAP_LANES``.
+
+The flags are on no scan chain, and release 1.6's chains are release 1.5's,
+which ``make scan-sim`` shifts on the ECO's netlist. ``make capture-sim``
+is the four-state run of design review E3: on the ECO's netlist it fills
+every chain with test_mode high, holds the command unit where the status word
+is taken, makes the six flag flops unknown and takes one scan_clk capture.
+The result register's flag bits must then read known zeros. With the ECO's
+gated take net forced high (``CAPTURE_ARGS=+take_flags``) the six bits read X
+and the run fails, as it was seen to do once. The shift alone does not leave
+the flag flops unknown, since scan_clk clocks them from known chain data, so
+the run forces them unknown for the capture.
+
+Sign-off's mutants on the patched RTL (run S) are caught as in release 1.5:
+29 of 30 over all modules (one more proved equivalent) and 18 of 20 in the
+control logic, against the same thresholds. The draw puts none in the new
+logic, and the survivors are release 1.5's 23, 96 and 102. So the flag logic
+was mutated by hand in scratch copies of the patched command unit, none
+committed. They ran before lanes 4 and 5 moved to bits 11 and 12, on a copy
+of the bench that left bits 30 and 31 unjudged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrong copy
+     - Result
+   * - lanes 1 and 2 swapped (lane 1's flag on lane 2's bit)
+     - caught in five runs
+   * - flags not cleared while clk_fast is not ready
+     - caught by reset_fast, and by its read in the first ready cycle
+   * - a clear that wins over a set in the same cycle
+     - caught by config's sweep across the clear cycle
+   * - bit 0, or bit 6, of the error count left out of the flag's term
+     - caught (each bit of the count is set alone once)
+   * - a set allowed while clk_fast is not ready
+     - not caught, see below
+
+The last copy cannot be caught at the pins. A lane passes a zero error
+count whenever clk_fast is not ready, which the bench saw on all of 12,798
+passes made during sweeps, so the flag's "no set while not ready" term never
+decides a value in this RTL. It stays, since the specification and design
+review E1 ask for it, and only its "held clear while not ready" half is
+tested.
+
+
 Known weaknesses
 ----------------
 
 The bench does not exercise mode shift (the scan shift simulation does) or a
-conflicting tap-map row at the decoder, which no port can create.
+conflicting tap-map row at the decoder, which no port can create. The lane
+flags' "no set while not ready" term is untested, because no pass that
+reaches it carries errors then (see Lane error flags). The ECO's 94 spare
+cells are on no scan chain and are not tested by scan.
 
 Timing that touches the register files rests on their typical-only Liberty,
 which the constraints derate twice as much as the cells, and on their empty
