@@ -166,10 +166,8 @@ Lane error flags
 
 The review of the plan for the lane error flags, the metal-only ECO of
 release 1.6, gave E1 to E3. The fixes are in the Sarawak-TAM specification
-(Lane error flags) and the interface specification (Status word). The bench
-runs of the patched copy have no names yet, so the last column describes
-each case. None of these runs and checks has been made yet, and their results
-belong to the ECO's run record.
+(Lane error flags) and the interface specification (Status word). Each was
+covered in run S (run record 016), and each check passed there.
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +187,10 @@ belong to the ECO's run record.
      - serious
      - The flags are held clear, and cannot be set, while clk_fast is not
        ready (the net behind fast_ready), and the clear wins over a set.
-     - bench on the patched copy: a clk_fast reset alone in mid-traffic with
-       errors pending, at its minimum length and from a random start, and a
-       STATUS_READ in the first ready cycle that shows every flag clear
+     - ``reset_fast`` on the patched copy: clk_fast resets alone in
+       mid-traffic with errors pending, at the minimum length and each at a
+       random point of the slot cycle, and a STATUS_READ in the first ready
+       cycle that shows every flag clear
    * - E2
      - Equivalence proved on a separate synthesis of the patched RTL. A
        swapped lane (lane 1's flag on bit 28) or a QN wired without its
@@ -202,7 +201,9 @@ belong to the ECO's run record.
        against the patched RTL, with each spare flop matched to its flag
        register.
      - sign-off rtl and equiv on the ECO's configuration; CI's equivalence
-       run on the ECO's netlist
+       run on the ECO's netlist (``make equivalence-eco``), which pairs each
+       spare flop with its flag register by the ECO's own map and fails when
+       two lanes are swapped in it
    * - E3
      - The flag flops are no scan flops but sit on clk_fast leaves, so in
        mode shift and in scan capture they hold unknown values. The merge
@@ -212,6 +213,6 @@ belong to the ECO's run record.
      - Each flag's term into the result register is blocked while test_mode
        is high. The chains stay as released, and the ECO's cells that scan
        does not test are listed with their count as a loss of coverage.
-     - scan shift simulation through every chain on the ECO's netlist;
-       four-state run with test_mode high in which the result's flag bits are
-       known
+     - scan shift simulation through every chain on the ECO's netlist
+       (``make scan-sim``); four-state run with test_mode high in which the
+       result's flag bits are known (``make capture-sim``)
