@@ -37,8 +37,18 @@ Build
      - final database, DEF, netlist, merged GDS and a picture
    * - ``make eco``
      - timing repair on extracted wires and a second route of the nets that
-       the router left markers on, as the flow variant ``eco``: the final
-       layout, whose DEF and GDS sign-off reads
+       the router left markers on, as the flow variant ``eco``: release
+       1.5's final layout, whose DEF and GDS its sign-off reads
+   * - ``make eco-source``, ``make eco-synth``
+     - the ECO's patched copy of the RTL, model and bench in
+       ``build/eco/source``, with its own design description, and its
+       synthesis
+   * - ``make lane-flags``
+     - release 1.6's lane error flags wired from spares on the ECO stage's
+       final database (``eco/lane_flags.tcl``), as the flow variant
+       ``flags``: the final layout, which the own checks, the hand-off views
+       and the ECO's sign-off read, with its patch list, its map of flag
+       flops and the new paths' slacks
    * - ``make input-hold``
      - hold and setup of every data input in each mode and corner, with and
        without the port drivers
@@ -529,9 +539,16 @@ fails on any of the following:
        register or a port without a pin shape, or a spare has no group in its
        name or is no kit cell
 
-``SPARE_PATCH`` is empty by default and then names no spare, so every spare
-of the final layout must be free and tied. A list with its header alone does
-the same.
+A list of logic cells, as the lane-flag ECO writes it
+(``lane_flags_patch.tsv``), has the columns ``cell``, ``spare``, ``master``,
+``inputs`` and ``output``. Each row names one spare with every input pin on
+its net (``A=net,B=net``) and its output pin on its net, and every listed
+input must be on its net, the output on its net with a load and no other
+driver. ``SPARE_PATCH`` is the final layout's list, the lane-flag ECO's, by
+default. An empty ``SPARE_PATCH`` names no spare, so every spare of the final
+layout must then be free and tied, and a list with its header alone does the
+same. The logic form was seen to fail once on release 1.6's layout with two
+inputs of one NOR2 swapped in the list (two failures, one for each pin).
 
 Each failure was seen once on a bad input: an input left untied, an output
 given a load, a spare moved by one site, resized, deleted or set to PLACED, an
