@@ -330,8 +330,15 @@ divider-sim:
 saturation-sim:
 	SIMULATOR="$(SIMULATOR)" sh $(ROOT)/tests/saturation/run.sh
 
-# The same on the ECO's patched copy, where a saturated count also sets its
-# lane's error flag
+# The ECO's bench at TAP_LANES 8, with lanes 6 and 7 on status bits 9 and 10.
+# Sign-off's mutant runs cannot take it as an extra bench, since a mutated
+# design keeps no parameter.
+.PHONY: lanes8-sim
+lanes8-sim: eco-source
+	SIMULATOR="$(SIMULATOR)" sh $(ROOT)/tests/lanes8/run.sh $(ECO_DESIGN_JSON) $(BUILD)/lanes8
+
+# The saturation simulation on the ECO's patched copy, where a saturated
+# count also sets its lane's error flag
 .PHONY: saturation-sim-eco
 saturation-sim-eco: eco-source
 	SIMULATOR="$(SIMULATOR)" DESIGN_JSON=$(ECO_DESIGN_JSON) SATURATION_BUILD=$(BUILD)/saturation_eco \
@@ -464,6 +471,7 @@ own-checks: $(FINAL_STAGE)
 	$(MAKE) --no-print-directory divider-netlist-sim
 	$(MAKE) --no-print-directory saturation-sim
 	$(MAKE) --no-print-directory saturation-sim-eco
+	$(MAKE) --no-print-directory lanes8-sim
 	$(MAKE) --no-print-directory repeat-proof
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory scan-sim

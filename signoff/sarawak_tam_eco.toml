@@ -32,15 +32,6 @@ sdc = ["constraints/sarawak_tam_func.sdc"]
 name = "shift"
 sdc = ["constraints/sarawak_tam_shift.sdc"]
 
-# The bench at TAP_LANES 8, where lanes 6 and 7 put their error flags on
-# status bits 9 and 10
-[[extra_bench]]
-top = "tb_sarawak_tam"
-files = ["$build/eco/source/model/tam_model.sv", "$build/eco/source/tb/tam_bench.sv",
-    "$build/eco/source/tb/tb_sarawak_tam.sv"]
-defines = ["BENCH_TAP_LANES=8"]
-plusargs = ["+test=lane_flags"]
-
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv", "macros/regfile_core.sv"]
