@@ -351,6 +351,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The free spare of a kind nearest a place, taken out of the pool
+proc take_nearest {pool_name kind place what} {
+    upvar 1 $pool_name pool
+    set best NULL
+    foreach inst [expr {[dict exists $pool $kind] ? [dict get $pool $kind] : {}}] {
+        if {$best eq "NULL" || [distance [center $inst] $place] < [distance [center $best] $place]} {
+            set best $inst
+        }
+    }
+    if {$best eq "NULL"} {
+        error "lane_flags: no free spare $kind left for $what"
+    }
+    dict set pool $kind [lsearch -all -inline -not -exact [dict get $pool $kind] $best]
+    return $best
+}
+
 set ordered {}
 foreach pattern {{_merge$} {_term$}} {
     foreach entry $patch {
@@ -372,16 +388,7 @@ foreach entry $ordered {
     if {[llength $place] == 1} {
         set place [center [dict get $chosen $place]]
     }
-    set best NULL
-    foreach inst [dict get $free $kind] {
-        if {$best eq "NULL" || [distance [center $inst] $place] < [distance [center $best] $place]} {
-            set best $inst
-        }
-    }
-    if {$best eq "NULL"} {
-        error "lane_flags: no free spare $kind left for [dict get $entry name]"
-    }
-    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+    set best [take_nearest free $kind $place [dict get $entry name]]
     dict set chosen [dict get $entry name] $best
     dict set wanted_at [dict get $entry name] $place
 }
@@ -506,7 +513,6 @@ set rows {}
 foreach entry $patch {
     set name [dict get $entry name]
     set inst [dict get $chosen $name]
-    $inst setDoNotTouch 0
     set inputs {}
     dict for {pin reference} [dict get $entry inputs] {
         set net [net_of $reference]
@@ -520,7 +526,6 @@ foreach entry $patch {
     }
     set output [net_of [dict get $entry output]]
     connect $inst [dict get $entry output_pin] $output
-    $inst setDoNotTouch 1
     lappend rows [list $name [display $inst] [[$inst getMaster] getName] [join $inputs ,] \
         [dict get $entry output_pin]=[display $output] [um [distance [center $inst] [dict get $wanted_at $name]]]]
 }
@@ -645,24 +650,13 @@ for {set round 1} {$round <= 3} {incr round} {
         set master [lindex $delay_cells [expr {$size - 1}]]
         set load [[cell [string range $pin 0 [expr {[string last / $pin] - 1}]]] findITerm [file tail $pin]]
         set place [center [$load getInst]]
-        set best NULL
-        foreach inst [dict get $free_delays $master] {
-            if {$best eq "NULL" || [distance [center $inst] $place] < [distance [center $best] $place]} {
-                set best $inst
-            }
-        }
-        if {$best eq "NULL"} {
-            error "lane_flags: no free spare $master for the hold of $pin"
-        }
-        dict set free_delays $master [lsearch -all -inline -not -exact [dict get $free_delays $master] $best]
+        set best [take_nearest free_delays $master $place "the hold of $pin"]
         set net [$load getNet]
         set delayed [net_of lane_flags_hold_$hold_cells]
         incr hold_cells
-        $best setDoNotTouch 0
         connect $best A $net
         connect [$load getInst] [[$load getMTerm] getName] $delayed
         connect $best Y $delayed
-        $best setDoNotTouch 1
         lappend rows [list hold_$hold_cells [display $best] $master A=[display $net] Y=[display $delayed] \
             [um [distance [center $best] $place]]]
         puts [format "lane_flags: round %d, %s in front of %s, %.1f ps of hold" $round [display $best] $pin $slack]
