@@ -201,7 +201,6 @@ do-eco:
 # them is a set of patches in eco/, applied to a copy with its own design
 # description, which its sign-off configuration and its synthesis read.
 ECO_PATCHES := $(ROOT)/eco/rtl.patch $(wildcard $(ROOT)/eco/bench.patch)
-ECO_BENCH_RUNS := $(wildcard $(ROOT)/eco/bench_runs.txt)
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_DESIGN_JSON := $(ECO_SOURCE)/design.json
@@ -209,8 +208,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 .PHONY: eco-source eco-synth
 
 eco-source:
-	$(PYTHON) $(ROOT)/eco/make_source.py --root $(ROOT) --out $(ECO_SOURCE) \
-		$(if $(ECO_BENCH_RUNS),--bench-runs $(ECO_BENCH_RUNS)) $(ECO_PATCHES)
+	$(PYTHON) $(ROOT)/eco/make_source.py --root $(ROOT) --out $(ECO_SOURCE) $(ECO_PATCHES)
 
 # Synthesis of the patched RTL, with the released design's settings, for
 # the equivalence proofs of the ECO's netlist

@@ -3,8 +3,7 @@
 
 Copies rtl/, model/ and tb/ into OUT, applies each patch there with
 patch -p1, and writes OUT/design.json: the released design.json with every
-file of the design, bench and model taken from the copy, and the further
-bench runs of --bench-runs after the released ones.
+file of the design, bench and model taken from the copy.
 """
 import argparse
 import json
@@ -16,7 +15,6 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--root", required=True)
 parser.add_argument("--out", required=True)
-parser.add_argument("--bench-runs", help="file of further bench runs, one line of plusargs each")
 parser.add_argument("patches", nargs="+")
 args = parser.parse_args()
 
@@ -50,10 +48,6 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["model"] = moved(design["model"])
-if args.bench_runs:
-    with open(args.bench_runs) as stream:
-        runs = [line.strip() for line in stream if line.strip() and not line.startswith("#")]
-    design["bench"]["plusargs"] += [run for run in runs if run not in design["bench"]["plusargs"]]
 with open(os.path.join(out, "design.json"), "w") as stream:
     json.dump(design, stream, indent=2)
     stream.write("\n")
