@@ -623,7 +623,7 @@ The change comes after the masks, so it is made as a metal-only ECO on
 release 1.5's routed layout (commit ``e182816``), by the method that the
 Integration notes give (Spare cells and metal-only changes). It adds no cell and
 moves none. It connects spares in the base layers and routes them on M2 to
-M7. We expect it to take about 80 of the 2,245 spares.
+M7. It takes 94 of the 2,245 spares (run S).
 
 Logic of one flag
 ~~~~~~~~~~~~~~~~~

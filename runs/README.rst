@@ -296,3 +296,27 @@ release by its commit, with its runs and verdicts.
      - 0
      - 10,916
      - ``015-hold-cells.rst``
+   * - S trials
+     - d1698ef (patched by ``eco/rtl.patch``)
+     - 8 trials of the lane-flag ECO on run R's final database, each judged
+       by the new paths' slack in its own extraction, and a hold test at a
+       45 ps margin
+     - +25.4 (new paths, trial 8)
+     - 0
+     - +40.0 (new paths, FF, trial 8)
+     - not reported (incremental global route)
+     - 0
+     - 10,916
+     - ``016-lane-flags.rst``
+   * - S
+     - d1698ef (patched by ``eco/rtl.patch``)
+     - lane error flags wired from 94 spares on release 1.5's layout; whole
+       ``make signoff`` of both configurations from a clean clone and the
+       release runs (release 1.6)
+     - +31.5
+     - 0
+     - +3.8
+     - not reported (incremental global route)
+     - 0
+     - 10,916
+     - ``016-lane-flags.rst``

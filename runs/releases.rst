@@ -4,9 +4,11 @@ Releases
 A release is signed off only if both of its runs printed SIGNOFF PASS: ``make
 signoff`` from a clean clone of its commit, and ``signoff run
 signoff/sarawak_tam.toml --release`` on that build, in a checkout where the
-lock check applies. ``make signoff`` on a release's commit rebuilds it. A
+lock check applies. Release 1.6 is a metal-only ECO with a sign-off
+configuration of its own, ``signoff/sarawak_tam_eco.toml``, and both
+configurations pass both runs. ``make signoff`` on a release's commit rebuilds it. A
 clone carries no tags, so each release is named by its commit. The tags
-``release-1.0`` to ``release-1.5`` name the same commits in the repository
+``release-1.0`` to ``release-1.6`` name the same commits in the repository
 where the releases were made.
 
 .. list-table::
@@ -19,6 +21,13 @@ where the releases were made.
      - ``make signoff``
      - Release run
      - Record
+   * - 1.6
+     - ``a52edd1``
+     - ``ab70f7e``, ``63a74d6``
+     - S
+     - 29 passed (release 1.5's configuration), 30 passed (the ECO's)
+     - 30 passed (release 1.5's configuration), 31 passed (the ECO's)
+     - `Run S <016-lane-flags.rst>`__
    * - 1.5
      - ``e182816``
      - ``d5e5191``
@@ -64,8 +73,43 @@ where the releases were made.
 
 Every verdict in the table is SIGNOFF PASS. The design commit is the one that
 ``make signoff`` ran on. Where it differs from the release commit, the latter
-adds the figures that the run recorded in ``runs/signoff.csv``. A metal-only ECO of release 1.5 is in
-progress as release 1.6. Its status will be given here when it is signed off.
+adds the figures that the run recorded in ``runs/signoff.csv``.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit ``a52edd1``: release 1.5 with one sticky error flag per
+tap lane, made in metal from 94 spares of release 1.5's base layers, with
+the figures that run S recorded, its clock table and its pictures. Run S,
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
+``ab70f7e``, signed off release 1.5's configuration and stopped in the
+ECO's, which then ran again on the same build at commit ``63a74d6`` (run
+record 016 gives why). They printed::
+
+    SIGNOFF PASS sarawak_tam: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS sarawak_tam_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+and the release runs on run S's build, at commit ``a52edd1``, printed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sarawak_tam: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  rebuilt      15 of 15 items passed, 14 s
+    PASS  frozen       8 of 8 items passed, 257 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sarawak_tam_eco: 31 passed; not applicable: antenna, levels, faults
+
+The two release runs ran side by side on 7 threads each, in 23 minutes 34
+seconds and 31 minutes 23 seconds.
+
+The final DEFs of both layouts (md5 ``ad72f355...`` for release 1.5's and
+``a269af89...`` for the ECO's) equal those of the working build from which
+the committed hand-off views were written.
 
 Release 1.5
 -----------
