@@ -167,7 +167,7 @@ Lane error flags
 The review of the plan for the lane error flags, the metal-only ECO of
 release 1.6, gave E1 to E3. The fixes are in the Sarawak-TAM specification
 (Lane error flags) and the interface specification (Status word). Each was
-covered in run S (run record 016), and each check passed there.
+covered in run S (see its run record), and each check passed there.
 
 .. list-table::
    :header-rows: 1

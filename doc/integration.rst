@@ -208,7 +208,7 @@ Release 1.6 changes the netlist, so the top must generate its test patterns
 again from release 1.6's netlist. The chains are release 1.5's, flop for flop.
 The 94 spare cells that the lane flags use are on no chain and are not tested
 by scan, and neither are the six inverters of the status bits' count term
-that the change leaves without a load (run record 016 lists them). In scan
+that the change leaves without a load (run S's record lists them). In scan
 capture the flags are blocked from the result register, so the capture sees
 release 1.5's logic there (``make capture-sim``).
 

@@ -83,8 +83,8 @@ tap lane, made in metal from 94 spares of release 1.5's base layers, with
 the figures that run S recorded, its clock table and its pictures. Run S,
 ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
 ``ab70f7e``, signed off release 1.5's configuration and stopped in the
-ECO's, which then ran again on the same build at commit ``63a74d6`` (run
-record 016 gives why). They printed::
+ECO's, which then ran again on the same build at commit ``63a74d6`` (the
+run's record gives why). They printed::
 
     SIGNOFF PASS sarawak_tam: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS sarawak_tam_eco: 30 passed; not applicable: antenna, levels, faults, record
