@@ -200,7 +200,7 @@ do-eco:
 # The released RTL, model and bench stay as they are. The ECO's change to
 # them is a set of patches in eco/, applied to a copy with its own design
 # description, which its sign-off configuration and its synthesis read.
-ECO_PATCHES := $(ROOT)/eco/rtl.patch $(wildcard $(ROOT)/eco/bench.patch)
+ECO_PATCHES := $(ROOT)/eco/rtl.patch $(ROOT)/eco/bench.patch
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_DESIGN_JSON := $(ECO_SOURCE)/design.json

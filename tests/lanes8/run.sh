@@ -18,7 +18,11 @@ status=0
 $SIMULATOR --timescale 1ns/1ps --top tb_sarawak_tam -f "$out/files.f" tests/scan/asap7_icg.v \
     +define+BENCH_TAP_LANES=8 +test=lane_flags >"$out/lanes8.log" 2>&1 || status=$?
 tail -n 5 "$out/lanes8.log"
-if [ "$status" -ne 0 ] || grep -q "BENCH FAIL" "$out/lanes8.log" || ! grep -q "^BENCH PASS$" "$out/lanes8.log"; then
+if [ "$status" -ne 0 ]; then
     echo "bench at TAP_LANES 8 failed (exit $status)"
+    exit 1
+fi
+if grep -q "BENCH FAIL" "$out/lanes8.log" || ! grep -q "^BENCH PASS$" "$out/lanes8.log"; then
+    echo "bench at TAP_LANES 8 did not pass"
     exit 1
 fi
