@@ -95,11 +95,14 @@ on the west edge and its rising edge is carried to the divider through a fixed
 pipeline. If the rising edge is first seen high at clk_fast edge t, both
 divided clocks rise at edge t + 8 and every two or four edges after it. This
 holds in every instance, so all instances that see one pulse end in phase.
+Rising edges of div_sync come at least 8 clk_fast cycles apart.
 
 Outside reset, a sync pulse never shortens a clock level. Where the counter is
 ahead of the wanted phase by n cycles (n = 1, 2 or 3), it pauses for n clk_fast
 cycles with both gate enables low. A pause only skips divided pulses and
-stretches a low level, so there is never a runt pulse. Divided pulses skipped
+stretches a low level, so there is never a runt pulse. Divided edges up to
+edge t + 4 keep the old phase, and from edge t + 5 they follow the new one,
+less the edges that a pause of 0 to 3 cycles drops. Divided pulses skipped
 in a pause are seen on the clk_fast side through the ticks (there is one fewer
 tick), and the lane gearbox follows them.
 
@@ -142,6 +145,15 @@ domain's logic as timed signals. Every other flop takes a synchronous reset
 from that last flop, and pure datapath registers take none. The other domains
 see each domain's reset state through a registered copy.
 
+Counted in rising edges of the domain's clock, a reset holds its domain's
+logic at every edge from the third after the pin falls up to the fourth after
+it rises. Where the pin changes close to an edge, that end of the window comes
+one edge later. An ingress word or start mark taken at those edges is dropped,
+and one taken at the third edge after the fall or at the fifth after the rise
+may or may not be. eg_valid, eg_start, cfg_rx_ready and cfg_tx_valid are low
+as sampled at those edges. tp_valid, tp_start and tp_data take their reset
+values at those edges and show them from the edge after each.
+
 .. list-table:: Reset behaviour and minimum length
    :header-rows: 1
 
@@ -151,10 +163,12 @@ see each domain's reset state through a registered copy.
      - Minimum length
    * - rst_fast_n
      - ingress words are dropped, eg_valid and eg_start are low, no tap lane
-       word is valid, commands that need clk_fast get the reply NOT_READY
+       word is valid, commands that need clk_fast get the reply NOT_READY, a
+       pending GEN_MODE insertion is dropped
      - the 16 macros of 64 x 64 are cleared in a 64-cycle sweep. clk_fast
        counts as in reset until the sweep ends (68 clk_fast cycles after the
-       release at the pin)
+       release at the pin). Ingress words pass to egress during the sweep,
+       unsubstituted
      - 8 clk_fast cycles
    * - rst_div2_n
      - tp_valid and tp_start are low and tp_data is zero. clk_fast ignores
@@ -164,7 +178,9 @@ see each domain's reset state through a registered copy.
      - 8 clk_div2 cycles
    * - rst_div4_n
      - cfg_rx_ready and cfg_tx_valid are low, a partial packet or reply is
-       dropped, a command that clk_fast has not completed is abandoned
+       dropped, a command that clk_fast has not completed is abandoned, and
+       every lane's CHK_MODE enable and pattern are cleared, so every checker
+       stays disabled until CHK_MODE is sent again
      - the receiver discards words up to the next header
      - 8 clk_div4 cycles
 
@@ -179,7 +195,13 @@ pair. Each side sees the other side's reset. A command whose target domain is
 in reset or sweeping, or enters reset while the command is outstanding, is
 answered with NOT_READY, so no handshake waits on a domain in reset and no
 write lands in a sweep. A command served in clk_div4 alone (CHK_MODE, and
-STATUS_READ while clk_fast is not ready) still runs.
+STATUS_READ while clk_fast is not ready) still runs. A command is judged as
+its request reaches clk_fast, at the clk_fast edge 6 cycles after the edge that
+takes its last word (10 cycles for a header without payload), and is served if
+clk_fast was ready in the cycle before that edge. After a clk_fast reset, a
+command whose last word is taken at the 63rd clk_fast edge after the release
+at the pin or later (the 59th for a header without payload, each one edge
+later where the pin rises close to an edge) is served.
 
 Modes
 -----
@@ -203,7 +225,8 @@ Ingress and slot counter
 The ingress registers on the west edge take the eight words every clk_fast
 cycle. One slot counter names the slot of the words in the ingress registers.
 It advances by one each cycle and wraps from 63 to 0. A group's start mark
-agrees when the counter is 0 in that cycle.
+agrees when the counter is 0 in that cycle. A start mark counts whether or not
+ig_valid is high. The start that sets or reloads the counter agrees.
 
 The counter keeps its phase while starts confirm it. If no group has marked an
 agreeing start for 128 cycles (two slot cycles), the next start of any group
@@ -212,7 +235,8 @@ clk_fast reset the counter is unconfirmed, so the first start sets it.
 
 Each group has a current alignment and a sticky misalignment flag. The
 alignment is set by an agreeing start and cleared by a disagreeing start or by
-128 cycles without a start from that group. The sticky flag is set by a
+128 cycles without a start from that group (the word 128 cycles after the
+group's last start is already excluded). The sticky flag is set by a
 disagreeing start and cleared only by STATUS_READ with clear. A word is written
 to the slot memory as valid only if ig_valid is high and its group is aligned
 in that cycle (after that cycle's start has been judged), and a slot is
@@ -363,9 +387,10 @@ Test-port mapper
 ~~~~~~~~~~~~~~~~
 
 On clk_div2, lanes 0 and 1 leave the block two words a beat, the even slot in
-the low word. tp_start marks the beat of slots 0 and 1. tp_valid marks a beat
-that carries lane data (either word valid), and a word without a valid source
-is sent as zeros.
+the low word. tp_start marks the beat of slots 0 and 1. tp_start is low while
+clk_fast is in reset, and follows the slot counter before a start has set it.
+tp_valid marks a beat that carries lane data (either word valid), and a word
+without a valid source is sent as zeros.
 
 Egress
 ~~~~~~
