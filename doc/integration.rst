@@ -137,14 +137,18 @@ Reset and sync sequence
    * - ``rst_fast_n``
      - 8 clk_fast cycles
      - commands that need clk_fast get NOT_READY until 68 clk_fast cycles
-       after the release, while the 64 x 64 macros are cleared
+       after the release, while the 64 x 64 macros are cleared. A command is
+       judged as its request reaches clk_fast, 6 clk_fast cycles after the
+       edge that takes its last word (10 for a header without payload)
    * - ``rst_div2_n``
      - 8 clk_div2 cycles
      - the checker-state macros are cleared in the 64 clk_fast cycles after
        the release, and every slot restarts unlocked
    * - ``rst_div4_n``
      - 8 clk_div4 cycles
-     - the receiver discards words up to the next header
+     - the receiver discards words up to the next header. Every lane's
+       CHK_MODE enable and pattern are cleared, so every checker stays
+       disabled until CHK_MODE is sent again
 
 At power-on, assert all three resets, apply one ``div_sync`` rising edge while
 they are asserted, and hold them for at least 8 clk_div4 cycles (32 clk_fast

@@ -135,7 +135,9 @@ Timing seen at the ports
        not it is substituted
    * - sync
      - a div_sync rising edge first sampled high at clk_fast edge t gives a
-       clk_div2 and clk_div4 rising edge at edge t + 8
+       clk_div2 and clk_div4 rising edge at edge t + 8. Divided edges up to
+       edge t + 4 keep the old phase, and from edge t + 5 they follow the new
+       one, less the edges that a pause of 0 to 3 cycles drops
    * - test port
      - ``tp_`` outputs change only at clk_div2 rising edges, cfg_rx_ready and
        ``cfg_tx_`` only at clk_div4 rising edges
@@ -205,13 +207,15 @@ when received.
      - bit 0 insert an error
      -
      - with bit 0 set, bit 0 of the next substituted word of group ``lane`` is
-       inverted
+       inverted. With bit 0 clear nothing changes, and a pending insertion
+       stays
      -
    * - 5
      - CHK_MODE
      - bit 0 enable, bits 2 to 1 pattern
      -
-     - sets checker ``lane``'s enable and pattern
+     - sets checker ``lane``'s enable and pattern, which a clk_div4 reset
+       clears
      -
    * - 6
      - COUNT_READ
@@ -268,6 +272,9 @@ when received.
      - the command needs clk_fast, which is in reset or sweeping, or entered
        reset while the command was outstanding
 
+BAD_OPCODE, BAD_LANE and CONFLICT are decided in clk_div4 and win over
+NOT_READY.
+
 The receiver works on one packet at a time. After a packet's last word (or the
 header that truncated it) cfg_rx_ready stays low until the whole reply has
 been sent. While it waits for a header, the receiver takes and discards
@@ -278,10 +285,10 @@ header after a clk_div4 reset.
 
 Commands that need clk_fast are TAP_WRITE, SUB_WRITE, COMMIT, GEN_MODE,
 COUNT_READ and STATUS_READ. CHK_MODE is served in clk_div4 alone. STATUS_READ
-is also served in clk_div4 alone while clk_fast is not ready, with the
-clk_fast fields zero (the lane error flags among them), and its reply is then
-OK. A command that clk_fast has not completed when clk_div4 enters reset is
-abandoned, and a write that had already landed stays.
+is also served in clk_div4 alone while clk_fast is not ready, with every bit
+of the status word zero, and its reply is then OK. A command that clk_fast has
+not completed when clk_div4 enters reset is abandoned, and a write that had
+already landed stays.
 
 Status word
 -----------
@@ -383,7 +390,8 @@ Requests that meet
      - the reply gives the count before the pass's errors. With clear, the row
        keeps the pass's errors alone
    * - count read while clk_div2 is in reset
-     - served, count kept, lock bit 0
+     - served as at other times (with clear the count is cleared), lock bit 0.
+       The reset keeps the counts
    * - any clk_fast command while clk_fast is in reset or sweeping
      - reply NOT_READY, nothing written
    * - clk_fast reset while a command is outstanding
@@ -400,7 +408,9 @@ Requests that meet
      - the flags are kept
    * - word in the first cycle after a reset ends
      - cfg_rx_ready is low until clk_div4 has left reset. Commands that need
-       clk_fast are refused with NOT_READY until its sweep ends
+       clk_fast are refused with NOT_READY until its sweep ends. A command is
+       judged as its request reaches clk_fast, 6 clk_fast cycles after the
+       edge that takes its last word (10 for a header without payload)
    * - ingress start marks that disagree
      - the slot counter keeps the phase that any agreeing start confirms. Each
        disagreeing group is excluded and flagged. With no agreeing start for
