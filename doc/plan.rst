@@ -148,11 +148,13 @@ see each domain's reset state through a registered copy.
 Counted in rising edges of the domain's clock, a reset holds its domain's
 logic at every edge from the third after the pin falls up to the fourth after
 it rises. Where the pin changes close to an edge, that end of the window comes
-one edge later. An ingress word or start mark taken at those edges is dropped,
-and one taken at the third edge after the fall or at the fifth after the rise
-may or may not be. eg_valid, eg_start, cfg_rx_ready and cfg_tx_valid are low
-as sampled at those edges. tp_valid, tp_start and tp_data take their reset
-values at those edges and show them from the edge after each.
+one edge later. In the window of a clk_fast reset, an ingress word or start
+mark taken at those edges is dropped (one taken at the third edge after the
+fall or at the fifth after the rise may or may not be), and eg_valid and
+eg_start are low as sampled at those edges. In that of a clk_div4 reset,
+cfg_rx_ready and cfg_tx_valid are low as sampled at those edges. In that of a
+clk_div2 reset, tp_valid, tp_start and tp_data take their reset values at
+those edges and show them from the edge after each.
 
 .. list-table:: Reset behaviour and minimum length
    :header-rows: 1
