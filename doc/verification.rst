@@ -8,10 +8,9 @@ chosen with ``+test=NAME``. Every run checks every egress word at exactly four
 cycles, every test-port beat, that the north and south ports change only on
 their divided edges, and every reply.
 
-The specification places the pause: after a div_sync rising edge first
-sampled at clk_fast edge t, divided edges up to edge t + 4 keep the old phase
-and from edge t + 5 they follow the new one. The bench does not hold the edges
-inside the sync window (edges t + 1 to t + 7) to that place. There a change of
+After a div_sync rising edge first sampled at clk_fast edge t, the bench does
+not hold the divided edges inside the sync window (edges t + 1 to t + 7) to the
+place that the specification gives them (Divider and sync). There a change of
 the south port marks a clk_div4 edge, which must lie on the old phase before
 the pause or on the new phase after it, at least four clk_fast cycles after the
 edge before it, so an edge on the old phase after edge t + 4 would pass if no
@@ -334,10 +333,10 @@ Known weaknesses
 The bench does not exercise mode shift (the scan shift simulation does) or a
 conflicting tap-map row at the decoder, which no port can create. Inside a
 sync window it does not hold the divided edges to the place that the
-specification gives (see the start of this page). The lane
-flags' "no set while not ready" term is untested, because no pass that
-reaches it carries errors then (see Lane error flags). The ECO's 94 spare
-cells are on no scan chain and are not tested by scan.
+specification gives (see the start of this page). The lane flags' "no set
+while not ready" term is untested, because no pass that reaches it carries
+errors then (see Lane error flags). The ECO's 94 spare cells are on no scan
+chain and are not tested by scan.
 
 Timing that touches the register files rests on their typical-only Liberty,
 which the constraints derate twice as much as the cells, and on their empty
